@@ -18,8 +18,6 @@ module rdc_bmu
   localparam logic [DIFF_BITS-1:0] MAG_LIMIT = DIFF_BITS'((1 << MAG_BITS) - 1);
 
   logic                          mag_valid;
-  logic                          mag_defect;
-  logic [MAG_BITS-1:0]           mag [PATTERNS];
   logic signed [SAMPLE_BITS+1:0] sample_level;
 
   assign sample_level = $signed({s1_sample, 2'b00});
@@ -40,6 +38,7 @@ module rdc_bmu
     logic signed [DIFF_BITS-1:0]        error;
     logic        [DIFF_BITS-1:0]        magnitude;
     logic        [DIFF_BITS-1:0]        rounded;
+    logic        [MAG_BITS-1:0]         mag;
 
     // Error against the level, rounded to sample units
     assign level = levels10[q*LEVEL_TABLE_BITS +: LEVEL_TABLE_BITS];
@@ -52,17 +51,17 @@ module rdc_bmu
     // fan-out runs beside the subtract and not in series with the multiplier.
     always_ff @(posedge clk) begin
       if (s1_defect) begin
-        mag[q] <= '0;
+        mag <= '0;
       end else if (rounded > MAG_LIMIT) begin
-        mag[q] <= MAG_BITS'(MAG_LIMIT);
+        mag <= MAG_BITS'(MAG_LIMIT);
       end else begin
-        mag[q] <= rounded[MAG_BITS-1:0];
+        mag <= rounded[MAG_BITS-1:0];
       end
     end
 
     // Square
     always_ff @(posedge clk) begin
-      bm[q*METRIC_BITS +: METRIC_BITS] <= METRIC_BITS'(mag[q]) * METRIC_BITS'(mag[q]);
+      bm[q*METRIC_BITS +: METRIC_BITS] <= METRIC_BITS'(mag) * METRIC_BITS'(mag);
     end
   end
 
