@@ -22,7 +22,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := rtl/rdc_pkg.sv $(sort $(filter-out rtl/rdc_pkg.sv,$(wildcard rtl/*.sv)))
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place chains cts route gds clean FORCE
+.PHONY: all synth floorplan place chains cts route eco gds clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -30,7 +30,8 @@ floorplan: $(BUILD)/2_5_pdn.odb
 place: $(BUILD)/reports/check_floorplan.rpt
 chains: $(BUILD)/4_1_chains.odb
 cts: $(BUILD)/4_2_cts.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # Stamp files change only when the content of a stage's inputs does, so a
@@ -123,8 +124,16 @@ $(BUILD)/4_2_cts.odb: $(STAMPS)/cts.sha
 $(STAMPS)/route.sha: $(BUILD)/4_2_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/4_2_cts.odb)
 
-$(BUILD)/final.odb: $(STAMPS)/route.sha
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/route.tcl,route)
+
+# Timing closure on extracted parasitics by ECO rounds on the routed
+# database, and the final checks
+$(STAMPS)/eco.sha: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,flow/eco.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/5_2_route.odb)
+
+$(BUILD)/final.odb: $(STAMPS)/eco.sha
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/eco.tcl,eco)
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 

@@ -61,8 +61,18 @@ set sample_inputs [get_ports {a_in_* b_in_*}]
 set word_outputs [get_ports {a_out_* b_out_*}]
 set ring_inputs [get_ports {ring_in ring_update}]
 set ring_outputs [get_ports ring_out]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+
+# The last scan chain holds the ring node's flops, so its ports belong to
+# ring_clk and the other chains' ports to clk
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ring_scan_inputs [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_outputs [get_ports "scan_out\[$ring_chain\]"]
+set test_inputs [get_ports {scan_en test_mode}]
+set test_outputs {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend test_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend test_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 
 if {$mode eq "func"} {
   # Front end and formatter of both heads
@@ -83,6 +93,11 @@ if {$mode eq "func"} {
   set_input_delay -min 0.0 {*}$core_clock $test_inputs
   set_output_delay -max $test_budget {*}$core_clock $test_outputs
   set_output_delay -min 0.0 {*}$core_clock $test_outputs
+  set ring_test_budget [expr {0.4 * $ring_period}]
+  set_input_delay -max $ring_test_budget {*}$ring_clock $ring_scan_inputs
+  set_input_delay -min 0.0 {*}$ring_clock $ring_scan_inputs
+  set_output_delay -max $ring_test_budget {*}$ring_clock $ring_scan_outputs
+  set_output_delay -min 0.0 {*}$ring_clock $ring_scan_outputs
 } else {
   # Every port takes 40% of the shift period
   set core_budget [expr {0.4 * $clk_period}]
@@ -93,10 +108,10 @@ if {$mode eq "func"} {
   set_input_delay -min 0.0 {*}$core_clock $core_inputs
   set_output_delay -max $core_budget {*}$core_clock $core_outputs
   set_output_delay -min 0.0 {*}$core_clock $core_outputs
-  set_input_delay -max $ring_budget {*}$ring_clock $ring_inputs
-  set_input_delay -min 0.0 {*}$ring_clock $ring_inputs
-  set_output_delay -max $ring_budget {*}$ring_clock $ring_outputs
-  set_output_delay -min 0.0 {*}$ring_clock $ring_outputs
+  set_input_delay -max $ring_budget {*}$ring_clock [concat $ring_inputs $ring_scan_inputs]
+  set_input_delay -min 0.0 {*}$ring_clock [concat $ring_inputs $ring_scan_inputs]
+  set_output_delay -max $ring_budget {*}$ring_clock [concat $ring_outputs $ring_scan_outputs]
+  set_output_delay -min 0.0 {*}$ring_clock [concat $ring_outputs $ring_scan_outputs]
 }
 
 # Asynchronous resets
@@ -114,20 +129,18 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 # The release of ring_rst_n has no relation to ring_clk, so removal is checked only after the synchronizer.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# Ring crossing. In shift mode both clocks come from the tester at 50 ns and
-# every flop takes its scan input, so the paths between them are timed as
-# between two clocks of one period.
-if {$mode eq "func"} {
-  # Toggle handshake from the ring node to the register file: only the request toggle and the ring
-  # reset flag cross, through their synchronizers, and the request register is held stable until
-  # the toggle has been seen. Bound the paths to one core period so that the held bits settle first.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-  # Hold is meaningless between the unrelated clocks of the handshake.
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring crossing, in both modes. In shift mode every flop takes its scan input
+# and each chain stays within one clock, so no path between the clocks is
+# captured there either.
+# Toggle handshake from the ring node to the register file: only the request toggle and the ring
+# reset flag cross, through their synchronizers, and the request register is held stable until
+# the toggle has been seen. Bound the paths to one core period so that the held bits settle first.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold is meaningless between the unrelated clocks of the handshake.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-  # Toggle handshake from the register file back to the ring node: the acknowledge toggle and the
-  # core reset flag cross through synchronizers while the response register is held stable.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-  # Hold is meaningless between the unrelated clocks of the handshake.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-}
+# Toggle handshake from the register file back to the ring node: the acknowledge toggle and the
+# core reset flag cross through synchronizers while the response register is held stable.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold is meaningless between the unrelated clocks of the handshake.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

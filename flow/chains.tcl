@@ -132,8 +132,13 @@ proc chain_length {order} {
 # Order each domain into chains. Every chain takes a horizontal band of equal
 # flop count and snakes through it, so that both of its ends lie near the scan
 # pins on the west edge. The lane count that gives the shortest wire is kept.
+# The SDC times the last chain's ports on ring_clk, so the ring node's flops
+# take exactly that chain
+if {[dict get $counts ring_clk] != 1} {
+  error "ring_clk needs [dict get $counts ring_clk] chains, and the SDC gives it one"
+}
 set chains {}
-foreach port [lsort [dict keys $domains]] {
+foreach port [list {*}[lsearch -all -inline -not [lsort [dict keys $domains]] ring_clk] ring_clk] {
   set members [lsort -real -index 2 [dict get $domains $port]]
   set count [dict get $counts $port]
   set total [llength $members]

@@ -259,12 +259,9 @@ report_slack "Clock tree"
 repair_design
 repair_timing -setup
 
-# Repair hold with the scan enable free, so that the shift paths are repaired
-# as well. Sign-off holds it again in each mode.
+# Repair hold for both modes
 set hold_cells_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports scan_en]
+repair_hold 0.05
 set hold_cells [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]] - $hold_cells_before}]
 puts "Inserted $hold_cells hold buffers"
 

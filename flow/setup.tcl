@@ -221,6 +221,31 @@ proc cut_blocked_rows {} {
   puts "Removed $cut rows under hard blockages"
 }
 
+# Repair hold for both modes. The functional pass leaves the scan enable free,
+# so that the scan paths count as well. The shift pass holds the test inputs
+# high, as sign-off's shift mode does, which bypasses the reset synchronizers.
+proc repair_hold {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+  with_shift_mode {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
+# Worst hold slack of both modes
+proc hold_slack {} {
+  return [expr {min([sta::worst_slack -min], [with_shift_mode {sta::worst_slack -min}])}]
+}
+
+# Run a script with the test inputs held as in shift mode
+proc with_shift_mode {script} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $result
+}
+
 # Print setup and hold slack at each corner
 proc report_slack {stage} {
   foreach corner $::corners {
