@@ -378,3 +378,14 @@ is refused as dropped.
 
 In ``shift`` mode (``scan_en`` and ``test_mode`` high, both clocks at 50 ns)
 the chains shift and no function is defined.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps, 4 um wide, which run north
+to south over the whole core. ``VSS`` straps lie at x = 29.76 + 100.8 k um and
+``VDD`` straps 50.4 um east of them. TopMetal2 is left to the SoC. Its
+east-west straps must cross every TopMetal1 strap of their net at least every
+200 um, because the static drop of 3% per rail is met only with the block fed
+there. The sign-off IR run feeds ``VDD`` at y = 100 + 200 j um and ``VSS``
+20 um above it (j = 0 to 5), where such straps would cross.
