@@ -144,6 +144,46 @@ $(STAMPS)/gds.sha: $(BUILD)/final.def FORCE
 $(BUILD)/final.gds: $(STAMPS)/gds.sha
 	$(call run,$(KLAYOUT) -zz -r flow/gds.py,gds)
 
+# Hand-off views: the abstract, netlists and constraints, a timing model for
+# each corner, the parasitics and the layout. They are taken from the final
+# database, parasitics and GDS as they stand, so run make eco gds first. The
+# views never start the back end themselves.
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final.gds
+VIEW_SESSION := $(OPENROAD) -no_splash -exit flow/views.tcl
+
+.PHONY: views
+views: $(addprefix $(VIEWS)/,rdc.lef rdc.v rdc_power.v rdc_func.sdc rdc_shift.sdc \
+  rdc_slow.lib rdc_typ.lib rdc_fast.lib rdc_slow.spef rdc_typ.spef rdc_fast.spef rdc.gds)
+
+$(STAMPS)/views.sha: FORCE
+	@for file in $(VIEW_INPUTS); do \
+	  [ -f $$file ] || { echo "$$file is missing, run make eco gds first"; exit 1; }; \
+	done
+	$(call stamp,flow/views.tcl $(SETUP) constraints/rdc.sdc $(VIEW_INPUTS))
+
+$(addprefix $(VIEWS)/,rdc.lef rdc.v rdc_power.v rdc_func.sdc) &: $(STAMPS)/views.sha
+	$(call run,VIEW=func $(VIEW_SESSION),views_func)
+
+$(VIEWS)/rdc_shift.sdc: $(STAMPS)/views.sha
+	$(call run,VIEW=shift $(VIEW_SESSION),views_shift)
+
+# One session per corner, so that each loads only its own Liberty
+$(VIEWS)/rdc_slow.lib: $(STAMPS)/views.sha
+	$(call run,VIEW=slow $(VIEW_SESSION),views_slow)
+
+$(VIEWS)/rdc_typ.lib $(VIEWS)/rdc_typ.spef &: $(STAMPS)/views.sha
+	$(call run,VIEW=typ $(VIEW_SESSION),views_typ)
+
+$(VIEWS)/rdc_fast.lib: $(STAMPS)/views.sha
+	$(call run,VIEW=fast $(VIEW_SESSION),views_fast)
+
+$(addprefix $(VIEWS)/,rdc.gds rdc_slow.spef rdc_fast.spef) &: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/rdc.gds
+	cp $(BUILD)/final_slow.spef $(VIEWS)/rdc_slow.spef
+	cp $(BUILD)/final_fast.spef $(VIEWS)/rdc_fast.spef
+
 clean:
 	rm -rf $(BUILD)
 
@@ -190,3 +230,26 @@ $(STAMPS)/route_check.sha: $(BUILD)/final.odb FORCE
 $(BUILD)/reports/check_route.rpt: $(STAMPS)/route_check.sha
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) -no_splash -exit scripts/check_route.tcl 2>&1 | tee $@
+
+# Feed points of the IR drop run against the routed straps
+.PHONY: power-check
+power-check: $(BUILD)/reports/power_sources.rpt
+
+$(BUILD)/reports/power_sources.rpt: $(BUILD)/final.def FORCE
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_sources.py --check $(BUILD)/final.def signoff/rdc.toml 2>&1 | tee $@
+
+# Everything from a clean checkout to GDS and the hand-off views, then the
+# whole sign-off run and the project's own checks. Each step runs even when
+# an earlier one fails, and the summary lists the failures.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := place xprop scan-check route-check power-check
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for target in gds views $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(SIGNOFF) run signoff/rdc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/rdc || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -10,8 +10,11 @@
 import re
 import sys
 
-def_path = sys.argv[1] if len(sys.argv) > 1 else "build/rdc/final.def"
-config_path = sys.argv[2] if len(sys.argv) > 2 else "signoff/rdc.toml"
+# With --check, compare the configuration with the DEF and change nothing
+arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
+check = len(arguments) < len(sys.argv) - 1
+def_path = arguments[0] if len(arguments) > 0 else "build/rdc/final.def"
+config_path = arguments[1] if len(arguments) > 1 else "signoff/rdc.toml"
 rows = {"VDD": [100.0 + 200.0 * j for j in range(6)], "VSS": [120.0 + 200.0 * j for j in range(6)]}
 begin = "# Power feed points, written by scripts/power_sources.py"
 end = "# End of power feed points"
@@ -55,6 +58,12 @@ if begin in config:
 else:
     head = config.rstrip("\n") + "\n\n"
     tail = ""
-with open(config_path, "w") as file:
-    file.write(head + "\n".join(lines) + "\n" + tail)
-print(f"Wrote {config_path}")
+written = head + "\n".join(lines) + "\n" + tail
+if check:
+    if written != config:
+        sys.exit(f"FAIL: the feed points in {config_path} do not match the straps in {def_path}")
+    print(f"PASS: the feed points in {config_path} match the straps in {def_path}")
+else:
+    with open(config_path, "w") as file:
+        file.write(written)
+    print(f"Wrote {config_path}")
