@@ -82,6 +82,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
+
+  # Estimate every net from placement for the repairs. A session that reads a
+  # routed database has no global routes, and with only the extracted nets the
+  # resizer sizes the nets it adds by wire load models (EST-0027), which left a
+  # reset tree of sg13g2_buf_1 driving 0.28 pF at -2.1 ns in one round.
+  estimate_parasitics -placement
   set fences [lift_fences]
   repair_design
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal

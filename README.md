@@ -56,16 +56,42 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants,goals`,
 the flow through detailed placement with its floorplan check
 (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-database. `make place` alone runs synthesis, floorplan, pins, macros, scan
-flops, power grid and placement, each stage saving a database under
-`build/rdc/`. A stage is redone when the content of its inputs changes.
+database. Each stage of the flow saves a database under `build/rdc/`, and a
+stage is redone when the content of its inputs changes.
+
+    make signoff
+
+rebuilds everything from a clean checkout: synthesis, floorplan, pins,
+macros, scan flops, power grid, placement, scan chains, clock tree, routing,
+the timing ECO rounds on the routed database (`flow/eco.tcl`), the GDS and
+the hand-off views. It then runs the project's own checks and the whole
+`signoff run signoff/rdc.toml`, and lists every step that failed. It takes
+about three hours on 8 threads and runs outside CI.
+
+| own check | what it measures | command |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | starting utilization, aspect ratio and long edge, pin edges and the south pin order | `make place` |
+| `scripts/xprop_check.sh` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset | `make xprop` |
+| `scripts/scan_shift_check.sh` | a pattern shifted through every stitched chain | `make scan-check` |
+| `scripts/check_route.tcl` | global-route overflow in the channels between SRAMs, router markers at SRAM pins, clock skew and insertion delay | `make route-check` |
+| `scripts/power_sources.py --check` | the IR run's feed points against the routed TopMetal1 straps | `make power-check` |
+
+The SDC sets no clock-path slew limit, so there is no own check of it. The
+adaptation latency is a goal of the sign-off run.
+
+`make views` writes the hand-off views to `build/rdc/views/`: the abstract
+`rdc.lef`, the netlists `rdc.v` and `rdc_power.v`, `rdc_func.sdc` and
+`rdc_shift.sdc`, a Liberty model for each corner (`rdc_slow.lib`,
+`rdc_typ.lib`, `rdc_fast.lib`, each written in a session with only that
+corner loaded), SPEF for each corner and `rdc.gds`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools it drives: Yosys with read_slang, OpenROAD, Verilator, Icarus
 Verilog and KLayout, with the IHP SG13G2 kit in `$PDK_ROOT` and the
 OpenROAD-flow-scripts platform files in `$FLOW_HOME`. The reference model
 needs only Python 3.11. `python3 model/gen_cases.py` regenerates
-`tests/cases/`.
+`tests/cases/`, and `python3 scripts/power_sources.py` rewrites the feed
+points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 ## Open items
 
