@@ -83,14 +83,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # Estimate every net from placement for the repairs. A session that reads a
-  # routed database has no global routes, and with only the extracted nets the
-  # resizer sizes the nets it adds by wire load models (EST-0027), which left a
-  # reset tree of sg13g2_buf_1 driving 0.28 pF at -2.1 ns in one round.
-  estimate_parasitics -placement
+  # Repair on the extracted parasitics. Setup is repaired by sizing and pin
+  # swaps only, which keep every net and so stay exact. A session that reads
+  # a routed database has no global routes, so the buffers that the electrical
+  # and hold repairs add are timed by wire load models (EST-0027). One round
+  # that buffered for setup so left the core reset's fan-out at -2.1 ns, and
+  # the next round's sizing repairs such buffers. The margins keep the SRAM
+  # pins, whose limits are 64 fF and 0.6 ns, clear of rerouted wire.
   set fences [lift_fences]
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
   repair_hold 0.05
   restore_fences $fences
   detailed_placement
