@@ -51,8 +51,61 @@ the placement estimate read -1.976 ns against -2.097 ns extracted, so the
 stage now estimates every net from placement before it repairs. With that,
 round 1 repaired to -0.005 ns with 49 resized cells and 24 buffers.
 
-Not checked
------------
+Sign-off of the first try
+-------------------------
 
-The first try used the netlist of commit eb552ce, so its figures are not
-those of the signed-off run (runs/r08).
+The first try's database (netlist of commit eb552ce, three ECO rounds) was
+streamed with ``flow/gds.py`` and judged by ``signoff run --only`` with every
+check of the logic, layout, decks and timing groups but size, rtl and
+frozen, and gatesim. Its
+configuration differed from ``signoff/rdc.toml`` only in the paths of
+``[files]``. 20 checks passed, DRC and LVS among them, and electrical failed
+on one SRAM output:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 545 s
+   PASS  gatesim      24 of 24 items passed, 592 s
+   PASS  ir           2 of 2 items passed, 716 s
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+              u_chan_b.u_tables.u_table1.u_macro/A_DOUT[26] 67.93 fF (at most 64)
+   SIGNOFF FAIL rdc (not signed off): 20 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r05
+     - first try of the ECO stage
+   * - setup WNS, func, slow / typical / fast (ns)
+     - -1.927 / +1.771 / +2.870
+     - +0.038 / +1.917 / +2.757
+   * - hold WNS, func, slow / typical / fast (ns)
+     - -0.030 / -0.054 / -0.069
+     - +0.110 / +0.072 / +0.048
+   * - setup and hold WNS, shift, slow (ns)
+     - +1.099 and -1.193
+     - +1.066 and +0.110
+   * - DRC markers (862 rules), LVS
+     - not run
+     - 0, clean (153,877 instances, 52,909 nets)
+   * - static IR drop at the SoC feed points, VDD / VSS
+     - 0.098% over every TopMetal1 pin
+     - 0.103% / 0.104%
+   * - power, typical, workload (mW)
+     - 74.3
+     - 74.6
+   * - clock skew, latency, clock slew
+     - 0.84 ns, 2.66 ns
+     - 0.62 ns, 2.69 ns, 118 ps
+   * - cell area, utilization
+     - 787,892 um2, 55.4%
+     - 792,412 um2, 55.5%
+
+The ring clock in that database still carried 15 delay buffers, which an
+earlier version of ``flow/cts.tcl`` added to meet shift-mode hold before the
+SDC bounded the crossings in shift mode; the committed flow has no such
+buffers. ``rtl`` and the function checks other than gatesim were not run on
+it, since its netlist predates commit c3cb358, and ``equiv`` compared it with
+its own synthesized netlist.

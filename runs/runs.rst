@@ -70,5 +70,15 @@ this table.
      - not routed
      - 42,281
      - not recorded
+   * - :doc:`r07_eco_stage`
+     - eb552ce netlist, ECO stage of 25da7eb
+     - sign-off without size, rtl, frozen and the function checks
+     - +0.038
+     - 0
+     - +0.048 func fast, +0.110 shift slow
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 52,617 placed
+     - 792,412
 
 The bench's mutant results are in :doc:`r04_mutants`.
