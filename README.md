@@ -18,34 +18,53 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). The runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-**The design is not signed off.** It has been routed once (run r05), and the
-sign-off run on that layout, without DRC and LVS, fails setup, hold,
-electrical, crossings and rtl.
+**The design is not signed off.** A full-size layout (run r07) passed DRC,
+LVS, setup and hold in both modes at every corner, IR drop and power, and
+missed one capacitance limit at an SRAM output. That layout came from the
+netlist of commit eb552ce, before the last RTL change, so the sign-off run
+of the frozen RTL through `make signoff` is the open item that decides.
+
+## RTL freeze
+
+The RTL is frozen at commit c3cb358. Its last change, one magnitude register
+per pattern in `rdc_bmu`, was called for by signoff's rtl check ("34 of 5606
+registers' next states differ from the RTL: u_chan_a.u_bmu.mag[1][0] ...",
+run r05), in which synthesis and the RTL reader named the unpacked array
+differently. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The outline that 52% starting utilization and about 1.8:1 give:
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| die | 2184.96 | 1220.94 | 2,667,705 |
+| core | 2165.76 | 1205.82 | 2,611,517 |
+
+The core's aspect ratio is 1.796, with the long edge south.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner, OCV | 7.04 ns, slack >= 0 | -1.927 ns routed, extracted (clock gate enables and the channel clear); -0.174 to -0.307 ns after placement | r05 sign-off; r06 |
-| setup, typical and fast corners | slack >= 0 | +1.771 and +2.870 ns | r05 sign-off |
-| ring clock | 40 ns | met, about 16 ns of slack | r05 sign-off |
-| hold, func, slow / typical / fast | slack >= 0 | -0.030 / -0.054 / -0.069 ns at survivor bank addresses | r05 sign-off |
-| hold, shift, slow | slack >= 0 | -1.193 ns on the ring crossing | r05 sign-off |
-| setup, shift, slow | slack >= 0 | +1.099 ns | r05 sign-off |
-| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | signoff bench and goals, ceeba4e |
-| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | signoff bench and goals, ceeba4e |
-| starting utilization | 52% | 52.0% | r03, 116c7b9 |
-| outline | about 1.8:1, long edge south | core 2165.76 x 1205.82 um (1.796), die 2184.96 x 1220.94 um | r03, 116c7b9 |
-| size | about 32,000 cells | 42,293 cells, 604,833 um2 of standard cells | r03, 116c7b9 |
-| line and branch coverage | 90% | passed | signoff coverage, ceeba4e |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.038 / +1.917 / +2.757 ns | r07 sign-off, eb552ce netlist |
+| hold, func, slow / typical / fast | slack >= 0 | +0.110 / +0.072 / +0.048 ns | r07 sign-off |
+| setup and hold, shift, slow / typical / fast | slack >= 0 at 50 ns | setup +1.066 / +3.539 / +4.949, hold +0.110 / +0.072 / +0.048 ns | r07 sign-off |
+| ring clock | 40 ns | met in both modes | r07 sign-off |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS clean | r07 sign-off |
+| static IR drop | 3% per rail | 0.103% VDD, 0.104% VSS at the SoC feed points | r07 sign-off |
+| power, typical, workload | | 74.6 mW (21.5 in the clock tree) | r07 sign-off |
+| slew, capacitance, fanout | Liberty limits | 1 SRAM output over, A_DOUT[26] of a table at 67.93 fF against 64 | r07 sign-off |
+| clock skew, latency, slew, clk | | 0.62 ns, 2.69 ns at slow, 118 ps at typical (limit 150) | r07 sign-off |
+| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | signoff bench and goals, c3cb358 |
+| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | signoff bench and goals, c3cb358 |
+| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | signoff coverage, c3cb358 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, ceeba4e |
-| static IR drop | 3% per rail | 0.098%, fed over every TopMetal1 pin shape rather than the SoC's feed points | r05 sign-off |
-| power, typical, workload | | 74.3 mW | r05 sign-off |
-| clock skew, clk | | 0.84 ns, latency 2.66 ns (sign-off); insertion 2.06 to 3.13 ns at slow (scripts/check_route.tcl) | r05 |
-| router violations, antennas | none | 0 and 0, with 151 diodes | r05 |
+| starting utilization | 52% | 52.0% | r03, 116c7b9 |
+| outline | about 1.8:1, long edge south | core 2165.76 x 1205.82 um (1.796) | r03, 116c7b9 |
+| size | about 32,000 cells | 42,281 synthesized, 52,617 placed with tree and repair buffers | r05, r07 |
+| area after routing | | 792,412 um2 of cells, 55.5% of the core | r07 sign-off |
 | global-route overflow between SRAMs | none | 0 in all 17 channels and 12 rings around the SRAMs (scripts/check_route.tcl) | r05 |
 | pin access at SRAM pins | no violation | 0 router markers on 3,368 SRAM pin shapes (scripts/check_route.tcl) | r05 |
-| DRC, LVS | clean | not run yet | |
 
 ## Building and testing
 
@@ -95,18 +114,17 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 ## Open items
 
-- Setup misses by 1.93 ns after routing. The channel's control state drives
-  the clear of thousands of flops and the unit clock-gate enables through weak
-  buffers, and the flops on the free clock carry 2.7 ns of delay buffers that
-  balance them against the gated branches (runs/r05).
-- Hold misses in shift mode on the ring crossing, and by up to 0.07 ns at
-  survivor bank addresses in func mode.
-- The rtl check reports 34 branch-metric magnitude registers as different from
-  the RTL; gatesim, which would tell a real difference from a naming one, has
-  not been run. DRC, LVS, the GDS, the hand-off views and `make signoff` are
-  not done, and RTL freeze is not declared.
-- Two slews and three capacitances over their limits at SRAM pins, and the
-  last ring-clock chain flop to `scan_out[11]` is an unlisted crossing.
+- The sign-off run of the frozen RTL, through `make signoff`, is not yet
+  complete. Its ECO rounds did not converge at first: on the full flow of
+  commit 25da7eb the extracted setup slack went from -0.963 ns to -2.097 ns
+  and back, because buffers added in a session without global routes were
+  timed by wire load models (runs/r07).
+- The channel's clear and the unit clock-gate enables are decoded from the
+  control state and reach thousands of flops through a fan-out tree. After
+  routing this tree held the worst path (-0.963 ns, runs/r07) until the ECO
+  rounds resized it.
+- One SRAM output (a table's A_DOUT[26]) drives 67.93 fF against its 64 fF
+  limit in run r07.
 - The ring node and register file are placed near the core centre, not against
   the west edge beside their pins, because the placer could not hold a third
   fence for the shared logic.
@@ -116,5 +134,9 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
   give the same cell statistics with other cell names and order, and the
   placed slack moves between runs (-0.174 to -0.307 ns in r06). Placement
   and repair at 4 threads also vary on one netlist.
+- The flow reads the Liberty files of the OpenROAD platform, and sign-off
+  those of the kit. The two revisions differ in some values.
+- The Liberty views are for functional mode only: `scan_en` and
+  `test_mode` have no arcs, and the reset pins have a setup arc only.
 - Five mutants survive, each argued in runs/r04 as invisible at the ports in
   a zero-delay simulation.
