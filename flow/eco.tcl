@@ -82,18 +82,26 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
-
-  # Repair on the extracted parasitics. Setup is repaired by sizing and pin
-  # swaps only, which keep every net and so stay exact. A session that reads
-  # a routed database has no global routes, so the buffers that the electrical
-  # and hold repairs add are timed by wire load models (EST-0027). One round
-  # that buffered for setup so left the core reset's fan-out at -2.1 ns, and
-  # the next round's sizing repairs such buffers. The margins keep the SRAM
-  # pins, whose limits are 64 fF and 0.6 ns, clear of rerouted wire.
+  # Repair in two passes. A session that reads a routed database has no
+  # global routes, and on the extracted parasitics alone the resizer times
+  # the buffers that it adds by wire load models (EST-0027). One such round
+  # left the core reset's fan-out behind an sg13g2_buf_1 driving 0.28 pF, at
+  # -2.1 ns. The first pass therefore estimates every net from placement and
+  # repairs slew, capacitance, setup and hold. The margins keep the SRAM pins
+  # (64 fF, 0.6 ns) clear of rerouted wire.
   set fences [lift_fences]
+  estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
   repair_hold 0.05
+
+  # The placement estimate misses detours, so the second pass reads the
+  # extracted parasitics again and repairs setup by sizing and pin swaps
+  # only, which keep every net and stay exact on them.
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_eco_$corner.spef
+  }
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
   restore_fences $fences
   detailed_placement
   check_placement

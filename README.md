@@ -134,8 +134,6 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
   give the same cell statistics with other cell names and order, and the
   placed slack moves between runs (-0.174 to -0.307 ns in r06). Placement
   and repair at 4 threads also vary on one netlist.
-- The flow reads the Liberty files of the OpenROAD platform, and sign-off
-  those of the kit. The two revisions differ in some values.
 - The Liberty views are for functional mode only: `scan_en` and
   `test_mode` have no arcs, and the reset pins have a setup arc only.
 - Five mutants survive, each argued in runs/r04 as invisible at the ports in
