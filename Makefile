@@ -22,7 +22,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := rtl/rdc_pkg.sv $(sort $(filter-out rtl/rdc_pkg.sv,$(wildcard rtl/*.sv)))
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place chains cts route eco gds clean FORCE
+.PHONY: all synth floorplan place chains cts route eco finish gds clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -31,7 +31,8 @@ place: $(BUILD)/reports/check_floorplan.rpt
 chains: $(BUILD)/4_1_chains.odb
 cts: $(BUILD)/4_2_cts.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/final.odb
+eco: $(BUILD)/6_eco.odb
+finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # Stamp files change only when the content of a stage's inputs does, so a
@@ -128,12 +129,20 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/route.tcl,route)
 
 # Timing closure on extracted parasitics by ECO rounds on the routed
-# database, and the final checks
+# database
 $(STAMPS)/eco.sha: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,flow/eco.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/5_2_route.odb)
 
-$(BUILD)/final.odb: $(STAMPS)/eco.sha
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/eco.tcl,eco)
+
+# Nets left without a wire, the final checks, the saved database and its
+# parasitics
+$(STAMPS)/finish.sha: $(BUILD)/6_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/6_eco.odb)
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/finish.tcl,finish)
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 
