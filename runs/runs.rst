@@ -80,5 +80,17 @@ this table.
      - 0 markers, LVS clean
      - 52,617 placed
      - 792,412
+   * - :doc:`r08_signoff`
+     - c3cb358 RTL, flow of 521993c
+     - full sign-off, both modes
+     - -0.251
+     - -0.328
+     - -0.041 fast, both modes
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 41,953 synthesized, 52,010 placed
+     - 787,749
 
-The bench's mutant results are in :doc:`r04_mutants`.
+The bench's mutant results are in :doc:`r04_mutants`. ``runs/signoff.csv``
+is written by ``signoff run signoff/rdc.toml --record`` (run r08), and the
+sign-off's record check compares later runs with it.

@@ -11,18 +11,18 @@ and zone sets. A daisy-chained register ring on its own 25 MHz clock
 configures it. The block is implemented flat in IHP SG13G2 at 142 MHz
 (7.04 ns), with 12 SRAMs.
 
-![Routed layout, run r05](runs/r05_route.png)
+![Routed layout, run r08](runs/r08_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). The runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-**The design is not signed off.** A full-size layout (run r07) passed DRC,
-LVS, setup and hold in both modes at every corner, IR drop and power, and
-missed one capacitance limit at an SRAM output. That layout came from the
-netlist of commit eb552ce, before the last RTL change, so the sign-off run
-of the frozen RTL through `make signoff` is the open item that decides.
+**The design is not signed off.** The whole sign-off run on the routed
+layout of the frozen RTL (run r08) passed 26 checks, DRC and LVS among them,
+and failed setup by 0.251 ns, hold by 0.041 ns at the fast corner, two
+capacitance limits at one SRAM's outputs and one antenna ratio. Each stands
+in `signoff/pending`.
 
 ## RTL freeze
 
@@ -33,38 +33,44 @@ run r05), in which synthesis and the RTL reader named the unpacked array
 differently. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-The outline that 52% starting utilization and about 1.8:1 give:
+The outline that 52% starting utilization and about 1.8:1 give for this
+RTL (run r08):
 
 | | width (um) | height (um) | area (um2) |
 |---|---|---|---|
-| die | 2184.96 | 1220.94 | 2,667,705 |
-| core | 2165.76 | 1205.82 | 2,611,517 |
+| die | 2182.08 | 1220.94 | 2,664,189 |
+| core | 2162.88 | 1205.82 | 2,608,044 |
 
-The core's aspect ratio is 1.796, with the long edge south.
+The core's aspect ratio is 1.794, with the long edge south. The floorplan
+takes the core's width from the synthesized area, so the outline follows the
+RTL and holds while it stays frozen.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.038 / +1.917 / +2.757 ns | r07 sign-off, eb552ce netlist |
-| hold, func, slow / typical / fast | slack >= 0 | +0.110 / +0.072 / +0.048 ns | r07 sign-off |
-| setup and hold, shift, slow / typical / fast | slack >= 0 at 50 ns | setup +1.066 / +3.539 / +4.949, hold +0.110 / +0.072 / +0.048 ns | r07 sign-off |
-| ring clock | 40 ns | met in both modes | r07 sign-off |
-| DRC, LVS | clean | 0 markers of 862 rules; LVS clean | r07 sign-off |
-| static IR drop | 3% per rail | 0.103% VDD, 0.104% VSS at the SoC feed points | r07 sign-off |
-| power, typical, workload | | 74.6 mW (21.5 in the clock tree) | r07 sign-off |
-| slew, capacitance, fanout | Liberty limits | 1 SRAM output over, A_DOUT[26] of a table at 67.93 fF against 64 | r07 sign-off |
-| clock skew, latency, slew, clk | | 0.62 ns, 2.69 ns at slow, 118 ps at typical (limit 150) | r07 sign-off |
-| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | signoff bench and goals, c3cb358 |
-| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | signoff bench and goals, c3cb358 |
-| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | signoff coverage, c3cb358 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, ceeba4e |
-| starting utilization | 52% | 52.0% | r03, 116c7b9 |
-| outline | about 1.8:1, long edge south | core 2165.76 x 1205.82 um (1.796) | r03, 116c7b9 |
-| size | about 32,000 cells | 42,281 synthesized, 52,617 placed with tree and repair buffers | r05, r07 |
-| area after routing | | 792,412 um2 of cells, 55.5% of the core | r07 sign-off |
-| global-route overflow between SRAMs | none | 0 in all 17 channels and 12 rings around the SRAMs (scripts/check_route.tcl) | r05 |
-| pin access at SRAM pins | no violation | 0 router markers on 3,368 SRAM pin shapes (scripts/check_route.tcl) | r05 |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | -0.251 / +1.884 / +2.736 ns | r08 sign-off, c3cb358 RTL, 521993c flow |
+| hold, func, slow / typical / fast | slack >= 0 | +0.089 / +0.004 / -0.041 ns | r08 sign-off |
+| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +0.937 / +3.479 / +4.915 ns | r08 sign-off |
+| hold, shift, slow / typical / fast | slack >= 0 | +0.089 / +0.004 / -0.041 ns | r08 sign-off |
+| ring clock | 40 ns | met in both modes | r08 sign-off |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS clean | r08 sign-off |
+| static IR drop | 3% per rail | 0.081% VDD, 0.080% VSS at the SoC feed points | r08 sign-off |
+| power, typical, workload | | 74.3 mW (21.3 in the clock tree) | r08 sign-off |
+| slew, capacitance, fanout | Liberty limits | 2 SRAM outputs over, 74.16 and 73.87 fF against 64 | r08 sign-off |
+| antennas | none | 1 net at a ratio of 205.95 against 200 | r08 sign-off |
+| clock skew, latency, slew, clk | | 0.62 ns, 2.70 ns at slow, 135 ps at typical (limit 150) | r08 sign-off |
+| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | r08 sign-off |
+| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | r08 sign-off |
+| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | r08 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r08 sign-off |
+| starting utilization | 52% | 52.0% (scripts/check_floorplan.tcl) | r08 |
+| outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | r08 |
+| size | about 32,000 cells | 41,953 synthesized, 52,010 placed with tree and repair buffers | r08 sign-off |
+| area after routing | | 787,749 um2 of cells, 55.4% of the core | r08 sign-off |
+| global-route overflow between SRAMs | none | 0 in all 17 channels and 12 rings around the SRAMs (scripts/check_route.tcl) | r08 |
+| pin access at SRAM pins | no violation | 0 router markers on 3,368 SRAM pin shapes (scripts/check_route.tcl) | r08 |
+| scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown after reset | r08 |
 
 ## Building and testing
 
@@ -114,21 +120,23 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 ## Open items
 
-- The sign-off run of the frozen RTL, through `make signoff`, is not yet
-  complete. Its ECO rounds did not converge at first: on the full flow of
-  commit 25da7eb the extracted setup slack went from -0.963 ns to -2.097 ns
-  and back, because buffers added in a session without global routes were
-  timed by wire load models (runs/r07).
+- The four misses of run r08 in `signoff/pending`: setup -0.251 ns at the
+  table manager's write data, hold -0.041 ns at a table SRAM's data inputs
+  at the fast corner, two SRAM outputs over 64 fF, and one antenna ratio
+  of 205.95.
+- The ECO rounds do not converge on setup: each repair reads about
+  +0.05 ns and the next extraction -0.25 to -0.34 ns, because the buffers
+  it adds are timed by placement estimates (runs/r07, runs/r08).
 - The channel's clear and the unit clock-gate enables are decoded from the
-  control state and reach thousands of flops through a fan-out tree. After
-  routing this tree held the worst path (-0.963 ns, runs/r07) until the ECO
-  rounds resized it.
-- One SRAM output (a table's A_DOUT[26]) drives 67.93 fF against its 64 fF
-  limit in run r07.
+  control state and reach thousands of flops through a fan-out tree, and the
+  clock gates' clock pins sit 1.3 ns ahead of the flops'. This held the worst
+  paths in most rounds (-0.963 ns in round 1, runs/r08).
+- `make signoff` has been run in pieces in one build (stages whose inputs
+  had not changed were reused, runs/r08), not yet from a clean checkout.
 - The ring node and register file are placed near the core centre, not against
   the west edge beside their pins, because the placer could not hold a third
   fence for the shared logic.
-- The cell count is 1.32 times the planned 32,000, with the area on plan (see
+- The cell count is 1.31 times the planned 32,000, with the area on plan (see
   runs/r01).
 - Synthesis is not reproducible name for name. Two runs of the same commit
   give the same cell statistics with other cell names and order, and the
@@ -136,5 +144,7 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
   and repair at 4 threads also vary on one netlist.
 - The Liberty views are for functional mode only: `scan_en` and
   `test_mode` have no arcs, and the reset pins have a setup arc only.
-- Five mutants survive, each argued in runs/r04 as invisible at the ports in
-  a zero-delay simulation.
+- Six mutants survive in run r08 (13, 15 and 21 of all modules, 93, 98 and
+  102 of the control logic). They are the kinds that runs/r04 argues are
+  invisible at the ports in a zero-delay simulation, where 98 and 102 carried
+  the numbers 99 and 104.
