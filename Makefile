@@ -22,7 +22,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := rtl/rdc_pkg.sv $(sort $(filter-out rtl/rdc_pkg.sv,$(wildcard rtl/*.sv)))
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place chains cts route eco finish gds clean FORCE
+.PHONY: all synth floorplan place chains cts route eco finish fix gds clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -32,7 +32,8 @@ chains: $(BUILD)/4_1_chains.odb
 cts: $(BUILD)/4_2_cts.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/6_eco.odb
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/6_2_finish.odb
+fix: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # Stamp files change only when the content of a stage's inputs does, so a
@@ -131,18 +132,25 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 # Timing closure on extracted parasitics by ECO rounds on the routed
 # database
 $(STAMPS)/eco.sha: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/5_2_route.odb)
+	$(call stamp,flow/eco.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/5_2_route.odb)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/eco.tcl,eco)
 
-# Nets left without a wire, the final checks, the saved database and its
-# parasitics
+# Nets that the ECO rounds left without a wire
 $(STAMPS)/finish.sha: $(BUILD)/6_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/6_eco.odb)
+	$(call stamp,flow/finish.tcl flow/routed.tcl $(SETUP) $(BUILD)/6_eco.odb)
 
-$(BUILD)/final.odb: $(STAMPS)/finish.sha
+$(BUILD)/6_2_finish.odb: $(STAMPS)/finish.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/finish.tcl,finish)
+
+# Last repairs on the routed database (SRAM output loads, hold, setup by
+# sizing), the final checks, the saved database and its parasitics
+$(STAMPS)/fix.sha: $(BUILD)/6_2_finish.odb FORCE
+	$(call stamp,flow/fix.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/6_2_finish.odb)
+
+$(BUILD)/final.odb: $(STAMPS)/fix.sha
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/fix.tcl,fix)
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 

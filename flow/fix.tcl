@@ -1,0 +1,163 @@
+# Ankaa-RDC last repairs on the routed database, final checks and views
+
+source flow/setup.tcl
+read_db $build_dir/6_2_finish.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+file mkdir $build_dir/reports
+set ::clock_tree_built 1
+read_constraints func
+source flow/routed.tcl
+extract_saved $build_dir/6_2_finish.odb $build_dir/6_3_fix
+report_slack "Before the last repairs"
+
+# Buffer every SRAM output whose net is over its capacitance limit. The
+# resizer would time the new net by wire load models here (EST-0027), so the
+# buffer is an sg13g2_buf_8 placed at the pin.
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+set report $build_dir/reports/fix_capacitance.rpt
+report_check_types -max_capacitance -violators > $report
+set file [open $report]
+set violators [regexp -all -inline -line {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $file]]
+close $file
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffered 0
+foreach {line pin} $violators {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set name fix_buffer$buffered
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * round($row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "Buffered $buffered SRAM outputs over their capacitance limit"
+connect_supplies
+
+# Repair hold in both modes and setup by sizing only, on the extracted
+# parasitics. Hold buffers sit next to their loads, so their short nets are
+# timed well enough without global routes.
+set fences [lift_fences]
+repair_hold 0.03
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+restore_fences $fences
+detailed_placement
+check_placement
+reroute_changed $before
+write_db $build_dir/6_3_fix.odb
+extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
+report_slack "After the last repairs"
+set setup_slack [sta::worst_slack -max]
+
+# Size again on the new extraction while setup misses. The rerouted
+# neighbours of resized cells move the slack that the sizing saw.
+for {set pass 1} {$pass <= 2 && $setup_slack < 0} {incr pass} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set fences [lift_fences]
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  restore_fences $fences
+  detailed_placement
+  check_placement
+  reroute_changed $before
+  write_db $build_dir/6_3_fix.odb
+  extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
+  report_slack "Sizing pass $pass"
+  set setup_slack [sta::worst_slack -max]
+}
+set hold_slack [hold_slack]
+set report $build_dir/reports/route_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+report_clock_arrivals $build_dir/reports/route_clocks.rpt
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts [format "Timing is not met after the last repairs: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+}
+
+# Final checks
+set problems {}
+check_placement
+connect_supplies
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+set antenna_nets [check_antennas -report_file $build_dir/reports/antenna.rpt]
+if {$antenna_nets} {
+  lappend problems "$antenna_nets nets break the antenna rules"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+if {$markers} {
+  lappend problems "$markers routing violations in $drc_report"
+}
+set open_nets [open_nets]
+if {[llength $open_nets]} {
+  lappend problems "[llength $open_nets] nets are not routed, for example [lrange $open_nets 0 4]"
+}
+set diodes 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $diode} {
+    incr diodes
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+puts "Routed with $hold_cells hold buffers, $diodes antenna diodes, $antenna_nets antenna nets and $markers routing violations"
+report_design_area
+
+# Save the final database
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+save_image -width 1600 $build_dir/reports/final.png
+# Extract the saved database for each corner in a session of its own, with
+# the capacitance scaled by 1.12 and 0.88 as in the ECO rounds
+set script $build_dir/final_extract.tcl
+set file [open $script w]
+puts $file "read_db $build_dir/final.odb"
+puts $file "extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules"
+puts $file "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
+puts $file "write_spef $build_dir/final_slow.spef"
+puts $file "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]"
+puts $file "write_spef $build_dir/final_fast.spef"
+close $file
+exec openroad -no_splash -exit $script > $build_dir/final_extract.log 2>@1
+
+# Sign-off judges antennas and routing; the flow lists what its own checks
+# saw, and stops only on a net that has no wire.
+set file [open $build_dir/reports/final_checks.rpt w]
+puts $file [expr {[llength $problems] ? [join $problems "\n"] : "no problem in the final checks"}]
+close $file
+if {[llength $open_nets]} {
+  error "routing: [join $problems {; }]"
+}
+foreach problem $problems {
+  puts "Final check: $problem"
+}
