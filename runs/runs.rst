@@ -90,7 +90,17 @@ this table.
      - 0 markers, LVS clean
      - 41,953 synthesized, 52,010 placed
      - 787,749
+   * - :doc:`r09_fix`
+     - c3cb358 RTL, flow of c7dc6e0
+     - full sign-off, both modes
+     - -0.244
+     - -0.244
+     - +0.034 fast, both modes
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 41,953 synthesized, 52,082 placed
+     - 789,124
 
 The bench's mutant results are in :doc:`r04_mutants`. ``runs/signoff.csv``
-is written by ``signoff run signoff/rdc.toml --record`` (run r08), and the
+is written by ``signoff run signoff/rdc.toml --record`` (run r09), and the
 sign-off's record check compares later runs with it.

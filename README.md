@@ -11,7 +11,7 @@ and zone sets. A daisy-chained register ring on its own 25 MHz clock
 configures it. The block is implemented flat in IHP SG13G2 at 142 MHz
 (7.04 ns), with 12 SRAMs.
 
-![Routed layout, run r08](runs/r08_route.png)
+![Routed layout, run r09](runs/r09_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -19,10 +19,9 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [runs/runs.rst](runs/runs.rst).
 
 **The design is not signed off.** The whole sign-off run on the routed
-layout of the frozen RTL (run r08) passed 26 checks, DRC and LVS among them,
-and failed setup by 0.251 ns, hold by 0.041 ns at the fast corner, two
-capacitance limits at one SRAM's outputs and one antenna ratio. Each stands
-in `signoff/pending`.
+layout of the frozen RTL (run r09) passed 26 checks, DRC and LVS among them.
+Setup misses by 0.244 ns at one endpoint, and one SRAM output drives
+64.02 fF against its 64 fF limit. Both stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -49,27 +48,27 @@ RTL and holds while it stays frozen.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | -0.251 / +1.884 / +2.736 ns | r08 sign-off, c3cb358 RTL, 521993c flow |
-| hold, func, slow / typical / fast | slack >= 0 | +0.089 / +0.004 / -0.041 ns | r08 sign-off |
-| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +0.937 / +3.479 / +4.915 ns | r08 sign-off |
-| hold, shift, slow / typical / fast | slack >= 0 | +0.089 / +0.004 / -0.041 ns | r08 sign-off |
-| ring clock | 40 ns | met in both modes | r08 sign-off |
-| DRC, LVS | clean | 0 markers of 862 rules; LVS clean | r08 sign-off |
-| static IR drop | 3% per rail | 0.081% VDD, 0.080% VSS at the SoC feed points | r08 sign-off |
-| power, typical, workload | | 74.3 mW (21.3 in the clock tree) | r08 sign-off |
-| slew, capacitance, fanout | Liberty limits | 2 SRAM outputs over, 74.16 and 73.87 fF against 64 | r08 sign-off |
-| antennas | none | 1 net at a ratio of 205.95 against 200 | r08 sign-off |
-| clock skew, latency, slew, clk | | 0.62 ns, 2.70 ns at slow, 135 ps at typical (limit 150) | r08 sign-off |
-| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | r08 sign-off |
-| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | r08 sign-off |
-| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | r08 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r08 sign-off |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | -0.244 / +1.888 / +2.738 ns | r09 sign-off, c3cb358 RTL, c7dc6e0 flow |
+| hold, func, slow / typical / fast | slack >= 0 | +0.136 / +0.070 / +0.034 ns | r09 sign-off |
+| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +0.956 / +3.489 / +4.920 ns | r09 sign-off |
+| hold, shift, slow / typical / fast | slack >= 0 | +0.136 / +0.070 / +0.034 ns | r09 sign-off |
+| ring clock | 40 ns | met in both modes | r09 sign-off |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS clean | r09 sign-off |
+| static IR drop | 3% per rail | 0.081% VDD, 0.080% VSS at the SoC feed points | r09 sign-off |
+| power, typical, workload | | 74.4 mW (21.3 in the clock tree) | r09 sign-off |
+| slew, capacitance, fanout | Liberty limits | 1 SRAM output over, A_DOUT[13] of a table at 64.02 fF against 64 | r09 sign-off |
+| antennas | none | none | r09 sign-off |
+| clock skew, latency, slew, clk | | 0.62 ns, 2.70 ns at slow, 135 ps at typical (limit 150) | r09 sign-off |
+| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | r09 sign-off |
+| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | r09 sign-off |
+| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | r09 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r09 sign-off |
 | starting utilization | 52% | 52.0% (scripts/check_floorplan.tcl) | r08 |
 | outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | r08 |
-| size | about 32,000 cells | 41,953 synthesized, 52,010 placed with tree and repair buffers | r08 sign-off |
-| area after routing | | 787,749 um2 of cells, 55.4% of the core | r08 sign-off |
-| global-route overflow between SRAMs | none | 0 in all 17 channels and 12 rings around the SRAMs (scripts/check_route.tcl) | r08 |
-| pin access at SRAM pins | no violation | 0 router markers on 3,368 SRAM pin shapes (scripts/check_route.tcl) | r08 |
+| size | about 32,000 cells | 41,953 synthesized, 52,082 placed with tree and repair buffers | r09 sign-off |
+| area after routing | | 789,124 um2 of cells, 55.5% of the core | r09 sign-off |
+| global-route overflow between SRAMs | none | 0 in all 17 channels and 12 rings around the SRAMs (scripts/check_route.tcl) | r09 |
+| pin access at SRAM pins | no violation | 0 router markers on 3,368 SRAM pin shapes (scripts/check_route.tcl) | r09 |
 | scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown after reset | r08 |
 
 ## Building and testing
@@ -120,13 +119,16 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 ## Open items
 
-- The four misses of run r08 in `signoff/pending`: setup -0.251 ns at the
-  table manager's write data, hold -0.041 ns at a table SRAM's data inputs
-  at the fast corner, two SRAM outputs over 64 fF, and one antenna ratio
-  of 205.95.
+- The two misses of run r09 in `signoff/pending`: setup -0.244 ns at the
+  table manager's write data, behind an `sg13g2_o21ai_1` driving 95 fF, and
+  one SRAM output at 64.02 fF against 64 (runs/r09).
 - The ECO rounds do not converge on setup: each repair reads about
   +0.05 ns and the next extraction -0.25 to -0.34 ns, because the buffers
-  it adds are timed by placement estimates (runs/r07, runs/r08).
+  it adds are timed by placement estimates, and sizing on extracted
+  parasitics moved the last miss from -0.143 to -0.244 ns in two passes
+  (runs/r07 to r09).
+- `flow/route.tcl` keeps its own copy of the antenna repair procedure that
+  `flow/routed.tcl` now holds.
 - The channel's clear and the unit clock-gate enables are decoded from the
   control state and reach thousands of flops through a fan-out tree, and the
   clock gates' clock pins sit 1.3 ns ahead of the flops'. This held the worst
