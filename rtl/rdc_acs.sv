@@ -7,6 +7,7 @@ module rdc_acs
   input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic                                clear,
+  input  logic                                gate_clear,
   input  logic                                bm_valid,
   input  logic [PATTERNS*METRIC_BITS-1:0]     bm,
   output logic [STATES*PATH_METRIC_BITS-1:0]  pm,
@@ -19,9 +20,12 @@ module rdc_acs
   logic trellis_clk;
 
   // Gate metrics and decisions on sample valid
+  // The enable takes its own copy of the clear. The copy that clears the
+  // metrics reaches the gate only through their fan-out tree, and the gate is
+  // clocked well ahead of the flops.
   rdc_clock_gate u_gate (
     .clk(clk),
-    .enable(bm_valid | clear),
+    .enable(bm_valid | gate_clear),
     .scan_en(scan_en),
     .gclk(trellis_clk)
   );

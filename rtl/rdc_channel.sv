@@ -39,14 +39,31 @@ module rdc_channel
     OPEN
   } state_t;
 
-  state_t control_state;
-  logic   gclk;
-  logic   gate_enable;
-  logic   mask;
-  logic   clear;
-  logic   hold_swaps;
-  logic   table_request;
-  logic   busy;
+  typedef enum int {
+    INPUT_UNIT,
+    BMU_UNIT,
+    ACS_UNIT,
+    ACS_GATE,
+    BEST_UNIT,
+    REX_UNIT,
+    REX_GATE,
+    TENTATIVE_UNIT,
+    LMS_UNIT,
+    TABLE_UNIT,
+    SURVIVOR_UNIT,
+    OUTPUT_UNIT,
+    UNITS
+  } unit_t;
+
+  state_t           control_state;
+  state_t           control_next;
+  logic             gclk;
+  logic             gate_open;
+  logic             mask;
+  logic [UNITS-1:0] clear;
+  logic             hold_swaps;
+  logic             table_request;
+  logic             busy;
 
   logic                   s1_valid;
   logic [SAMPLE_BITS-1:0] s1_sample;
@@ -89,35 +106,55 @@ module rdc_channel
   // Enable sequence, on the free-running clock
   // MASK also waits for a requested table access, so that the gate never
   // closes on an access that the table manager has just started.
+  always_comb begin
+    control_next = control_state;
+    case (control_state)
+      RUN: if (!cfg_enable) control_next = MASK;
+      MASK: if (!busy && !tbl_req) control_next = CLEAR;
+      CLEAR: control_next = OFF;
+      OFF: if (cfg_enable) control_next = OPEN;
+      OPEN: control_next = RUN;
+      default: control_next = RUN;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_state <= RUN;
+      gate_open <= 1'b1;
     end else begin
-      case (control_state)
-        RUN: if (!cfg_enable) control_state <= MASK;
-        MASK: if (!busy && !tbl_req) control_state <= CLEAR;
-        CLEAR: control_state <= OFF;
-        OFF: if (cfg_enable) control_state <= OPEN;
-        OPEN: control_state <= RUN;
-        default: control_state <= RUN;
-      endcase
+      control_state <= control_next;
+      gate_open <= control_next != OFF;
+    end
+  end
+
+  // Register the clear once per unit
+  // Each copy drives the clear of one unit, or one trellis clock gate, so
+  // that it leaves a flop next to its own loads. The keep attribute stops
+  // synthesis from merging the equal registers back into one.
+  for (genvar u = 0; u < UNITS; u++) begin : g_clear
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear[u] <= 1'b0;
+      end else begin
+        clear[u] <= (control_next == CLEAR) || (control_next == OFF) || (control_next == OPEN);
+      end
     end
   end
 
   assign mask = control_state != RUN;
-  assign clear = (control_state == CLEAR) || (control_state == OFF) || (control_state == OPEN);
-  assign gate_enable = control_state != OFF;
   assign hold_swaps = (control_state != RUN) || !cfg_enable;
 
   // Start table accesses only while the channel runs or is draining.
   assign table_request = tbl_req && ((control_state == RUN) || (control_state == MASK));
 
-  assign sts_running = gate_enable;
+  assign sts_running = gate_open;
 
   // Channel clock gate
   rdc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (gate_enable),
+    .enable  (gate_open),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -126,7 +163,7 @@ module rdc_channel
   rdc_input_stage u_input (
     .clk        (gclk),
     .rst_n      (rst_n),
-    .clear      (clear),
+    .clear      (clear[INPUT_UNIT]),
     .mask       (mask),
     .in_valid   (in_valid),
     .in_sample  (in_sample),
@@ -143,7 +180,7 @@ module rdc_channel
   rdc_bmu u_bmu (
     .clk       (gclk),
     .rst_n     (rst_n),
-    .clear     (clear),
+    .clear     (clear[BMU_UNIT]),
     .s1_valid  (s1_valid),
     .s1_sample (s1_sample),
     .s1_defect (s1_defect),
@@ -153,22 +190,23 @@ module rdc_channel
   );
 
   rdc_acs u_acs (
-    .clk       (gclk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .clear     (clear),
-    .bm_valid  (bm_valid),
-    .bm        (bm),
-    .pm        (pm),
-    .acs_valid (acs_valid),
-    .acs_dec   (acs_dec)
+    .clk        (gclk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .clear      (clear[ACS_UNIT]),
+    .gate_clear (clear[ACS_GATE]),
+    .bm_valid   (bm_valid),
+    .bm         (bm),
+    .pm         (pm),
+    .acs_valid  (acs_valid),
+    .acs_dec    (acs_dec)
   );
 
   rdc_best_state u_best (
     .clk        (gclk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .clear      (clear),
+    .clear      (clear[BEST_UNIT]),
     .acs_valid  (acs_valid),
     .pm         (pm),
     .acs_dec    (acs_dec),
@@ -182,7 +220,8 @@ module rdc_channel
     .clk          (gclk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .clear        (clear),
+    .clear        (clear[REX_UNIT]),
+    .gate_clear   (clear[REX_GATE]),
     .rx_valid     (rx_valid),
     .rx_dec       (rx_dec),
     .select_state (best_state),
@@ -193,7 +232,7 @@ module rdc_channel
   rdc_tentative u_tentative (
     .clk          (gclk),
     .rst_n        (rst_n),
-    .clear        (clear),
+    .clear        (clear[TENTATIVE_UNIT]),
     .s1_valid     (s1_valid),
     .s1_sample    (s1_sample),
     .s1_adapt     (s1_adapt),
@@ -207,7 +246,7 @@ module rdc_channel
   rdc_lms u_lms (
     .clk         (gclk),
     .rst_n       (rst_n),
-    .clear       (clear),
+    .clear       (clear[LMS_UNIT]),
     .t_valid     (t_valid),
     .t_pattern   (t_pattern),
     .t_sample    (t_sample),
@@ -243,7 +282,7 @@ module rdc_channel
     .clk               (gclk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .clear             (clear),
+    .clear             (clear[TABLE_UNIT]),
     .s1_valid          (s1_valid),
     .s1_index          (s1_index),
     .s1_defect         (s1_defect),
@@ -278,7 +317,7 @@ module rdc_channel
     .clk        (gclk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .clear      (clear),
+    .clear      (clear[SURVIVOR_UNIT]),
     .rx_valid   (rx_valid),
     .rx_dec     (rx_dec),
     .best_valid (best_valid),
@@ -290,7 +329,7 @@ module rdc_channel
   rdc_output_stage u_output (
     .clk        (gclk),
     .rst_n      (rst_n),
-    .clear      (clear),
+    .clear      (clear[OUTPUT_UNIT]),
     .word_valid (word_valid),
     .word       (decoded_word),
     .out_valid  (out_valid),

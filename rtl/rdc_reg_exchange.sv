@@ -7,6 +7,7 @@ module rdc_reg_exchange
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  clear,
+  input  logic                  gate_clear,
   input  logic                  rx_valid,
   input  logic [STATES-1:0]     rx_dec,
   input  logic [STATE_BITS-1:0] select_state,
@@ -16,10 +17,10 @@ module rdc_reg_exchange
   logic                exchange_clk;
   logic [ROW_BITS-1:0] row [STATES];
 
-  // Gate the rows on step valid
+  // Gate the rows on step valid, with a clear of its own as in rdc_acs
   rdc_clock_gate u_gate (
     .clk(clk),
-    .enable(rx_valid | clear),
+    .enable(rx_valid | gate_clear),
     .scan_en(scan_en),
     .gclk(exchange_clk)
   );

@@ -86,3 +86,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 284.0
+
+# Outline at RTL freeze: die 2182.08 x 1220.94 um from 52% starting
+# utilization at about 1.8:1, long edge south
+[[goal]]
+figure = "die_area_um2"
+min = 2664000
+max = 2664400
