@@ -8,7 +8,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 THREADS ?= 4
 ABC_SCRIPT ?= area
-TIMING_DRIVEN ?= 0
+TIMING_DRIVEN ?= 1
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 
@@ -124,7 +124,7 @@ $(BUILD)/4_2_cts.odb: $(STAMPS)/cts.sha
 # Global and detailed routing, antenna repair and fill. The router takes more
 # threads than the other stages.
 $(STAMPS)/route.sha: $(BUILD)/4_2_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/4_2_cts.odb)
+	$(call stamp,flow/route.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/4_2_cts.odb)
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/route.tcl,route)

@@ -366,6 +366,16 @@ index, and only then closes its clock gate. The level bank, the tables and the
 selected set are kept. After a core reset the channel clock runs until the
 fill has ended, whatever the enable bit says.
 
+The clear and the channel gate's enable are registered. The control state's
+next value sets a clear register for each unit (input stage, branch metrics,
+add-compare-select, best state, register exchange, tentative decisions, level
+update, table manager, survivor memory and output stage) and one for each of
+the two trellis clock gates, so that each copy leaves a flop next to its own
+loads. Decoded from the control state, the clear had reached thousands of
+flops and both trellis gates through one fan-out tree, and it set the worst
+paths after routing. The registers carry a keep attribute, because synthesis
+would merge them back into one.
+
 When the channel is enabled again the gate opens and the clear is released
 one cycle later, so the channel starts as after a reset, with its adapted
 levels and its selected set. A table access to a disabled channel ends at once
@@ -466,12 +476,16 @@ first stage of a synchronizer.
 Floorplan
 ---------
 
-The core is a rectangle of about 1.8:1 with its long edge south, sized so that
-the synthesized cells with scan and the macros fill 52% of it. The outline is
-recomputed from each synthesis by the floorplan script. The trial estimate
-was 16,000 cells and 310,000 um2 per channel, 2,000 cells and 39,000 um2 shared
-and 658,000 um2 of macros, which gives about 2,532,000 um2 of core, or 2,135 x
-1,187 um (314 rows of 3.78 um).
+The outline was fixed at RTL freeze and is now the SoC's: a die of 2182.08 x
+1220.94 um (2,664,189 um2) and a core of 2162.88 x 1205.82 um (2,608,044 um2,
+319 rows of 3.78 um), with the long edge south. It was derived once, from the
+netlist of the frozen RTL. Its cells with scan twins and the macros took
+1,356,000 um2, and 52% utilization at 1.8:1 gives a core of 1,205.8 um (rounded
+up to whole rows) by 2,162.9 um (rounded up to pairs of sites), or 1.794:1. A
+margin of 20 sites (9.6 um) east and west and two rows (7.56 um) north and
+south carries the pins. The floorplan script takes these numbers as they
+stand and reports the utilization, which was 52.0% for the registered-clear
+RTL.
 
 Channel A takes the west half and channel B the east half, and channel B's
 floorplan is channel A's moved by half the core width. Both channels then time
@@ -509,8 +523,26 @@ Macros in a half sit at x = 60 and 540 um from the half's west edge, which
 leaves vertical gaps of 60 um or more at both sides and in the middle for the
 decision vectors and decoded bits. Positions are set by a script that finds
 the macros by query, on the 0.48 um column grid and the 3.78 um row grid.
-Soft blockages keep logic out of the narrow gaps. The ring node sits against
-the west edge next to its pins.
+Soft blockages keep logic out of the narrow gaps.
+
+The ring node sits in a box of 160 x 200 um against the west edge, from
+y = 270 to 470 um, around its pins (y = 364 to 384 um). A fence of its own
+stops the global placer, which counts the cut rows far outside a small fence
+against it, so the placement script moves the ring node's cells into the box
+after global placement, in the order that the placer gave them, and detailed
+placement legalizes them there. The register file stays by the boundary of
+the two halves, because it drives the configuration of both channels and
+talks to the ring node only through the registered crossing, whose paths are
+bounded by one core period.
+
+Every SRAM signal pin has a buffer of its own placed next to it, outside the
+macro's halo: an ``sg13g2_buf_4`` on each output and an ``sg13g2_buf_2`` on
+each input that a gate drives. An output then drives a stub and one buffer
+input, and an input sees the slew of a buffer a few microns away, whatever the
+route to the logic. The buffers are kept out of resizing. At the entry to
+detailed routing, every SRAM pin must stand below half of its limits (32 fF of
+load on an output, 0.30 ns of slew on an input), and the route script stops
+otherwise. Each stage prints its worst SRAM pin.
 
 The power grid has Metal1 rails, Metal5 horizontal straps that also cross the
 SRAM supply pins (Metal4), and TopMetal1 vertical straps that carry the

@@ -10,18 +10,20 @@ set dbu [$block getDefUnits]
 file mkdir $build_dir/reports
 read_constraints func
 
-# Leaves near these units keep two sinks free for the flops of a later ECO.
-# The input stage is listed too, because the defect-hold counter is placed
-# there. The tree builder takes one cluster size for all leaves, so every
-# leaf gets the smaller one.
+# Leaves take up to eight sinks, the kit's fanout limit. Those that clock the
+# input stage and the register file keep two sinks free for the flops of the
+# defect-hold revision, which adds a counter beside each input stage and a
+# field in the register file.
+set leaf_size 8
 set spare_leaf_size 6
 set spare_leaf_patterns {
-  u_chan_?.u_lms.*
-  u_chan_?.u_tables.*
   u_regs.*
-  u_chan_?.u_input.*
-  u_chan_?.s1_*
+  u_chan_a.u_input.*
+  u_chan_b.u_input.*
+  u_chan_a.s1_*
+  u_chan_b.s1_*
 }
+set min_spare_sinks 8
 set max_clock_fanout 8
 
 # Take the SRAM clock pins off their nets. The tree builder would give the
@@ -48,12 +50,17 @@ puts "Took [llength $sram_clocks] SRAMs off the clock tree"
 
 # Build the trees on clk and ring_clk. Dummy loads would take the spare sinks
 # of a leaf, and leaving them out saves about 400 buffers at the same skew.
+# Without a leaf buffer of its own the builder drove every leaf of at most
+# eight sinks with an sg13g2_buf_8, and the tree drew 21.3 of 74.4 mW.
 clock_tree_synthesis \
   -sink_clustering_enable \
-  -sink_clustering_size $spare_leaf_size \
+  -sink_clustering_size $leaf_size \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -137,17 +144,21 @@ proc clock_nets {} {
   return $found
 }
 
-# Tell whether a net clocks a flop of the units that keep spare sinks
-proc near_eco_units {net} {
+# Tell whether a net clocks a flop whose name matches a pattern, or a flop of
+# any unit that keeps spare sinks
+proc net_clocks {net pattern} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      continue
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      return 1
     }
-    foreach pattern $::spare_leaf_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        return 1
-      }
+  }
+  return 0
+}
+proc near_eco_units {net} {
+  foreach pattern $::spare_leaf_patterns {
+    if {[net_clocks $net $pattern]} {
+      return 1
     }
   }
   return 0
@@ -201,23 +212,38 @@ foreach entry $sram_clocks {
   incr index
 }
 
-# The tree builder leaves a few small trees with leaves of 7. Split those near
-# the units that keep spare sinks, moving the eastern half of the sinks to a
-# copy of the leaf buffer.
-set split 0
-foreach net [clock_nets] {
-  set driver NULL
+# Split the leaves near the listed units that have more than the spare leaf
+# size, moving the eastern half of the sinks to a copy of the leaf buffer. The
+# copy hangs on the leaf's parent net, or on the net above it when the parent
+# is full.
+proc parent_net {inst} {
+  return [[$inst findITerm A] getNet]
+}
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      return [$iterm getInst]
     }
   }
+  return NULL
+}
+set split 0
+set unsplit {}
+foreach net [clock_nets] {
+  set driver [net_driver $net]
   if {$driver eq "NULL" || ![is_clock_buffer $driver] || [load_count $net] <= $spare_leaf_size ||
       [llength [buffer_loads $net]] || ![near_eco_units $net]} {
     continue
   }
-  if {[load_count [[$driver findITerm A] getNet]] >= $max_clock_fanout} {
-    error "cannot split [$net getName], its parent drives $max_clock_fanout pins"
+  set parent [parent_net $driver]
+  if {[load_count $parent] >= $max_clock_fanout} {
+    set above [net_driver $parent]
+    if {$above ne "NULL" && [is_clock_buffer $above] && [load_count [parent_net $above]] < $max_clock_fanout} {
+      set parent [parent_net $above]
+    } else {
+      lappend unsplit [$net getName]
+      continue
+    }
   }
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -234,6 +260,8 @@ foreach net [clock_nets] {
   }
   set clone [clone_buffer $driver "clkbuf_split_$split" \
     [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
+  [$clone findITerm A] disconnect
+  [$clone findITerm A] connect $parent
   foreach sink $moved {
     set iterm [lindex $sink 0]
     $iterm disconnect
@@ -241,7 +269,7 @@ foreach net [clock_nets] {
   }
   incr split
 }
-puts "Split $split leaves near the ECO units"
+puts "Split $split leaves near the ECO units, [llength $unsplit] left whole: $unsplit"
 
 # Legalize the new clock buffers
 join_fences
@@ -272,11 +300,12 @@ check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
 
-# Check the fanout of every clock net, and of the leaves near the listed units
+# Check the fanout of every clock net, and count the free sinks of the leaves
+# that clock each listed unit
 set problems {}
 set nets 0
 set largest 0
-set near_leaves 0
+set spares {}
 foreach net [clock_nets] {
   set count [load_count $net]
   set largest [expr {max($largest, $count)}]
@@ -284,14 +313,20 @@ foreach net [clock_nets] {
   if {$count > $max_clock_fanout} {
     lappend problems "[$net getName] drives $count pins"
   }
-  if {[near_eco_units $net]} {
-    incr near_leaves
-    if {$count > $spare_leaf_size} {
-      lappend problems "[$net getName] near the ECO units drives $count pins"
+  foreach pattern $spare_leaf_patterns {
+    if {[net_clocks $net $pattern]} {
+      dict incr spares $pattern [expr {$max_clock_fanout - $count}]
     }
   }
 }
-puts "$nets clock nets, the largest with $largest loads, $near_leaves leaves near the ECO units"
+puts "$nets clock nets, the largest with $largest loads"
+foreach pattern $spare_leaf_patterns {
+  set free [expr {[dict exists $spares $pattern] ? [dict get $spares $pattern] : 0}]
+  puts "Leaves that clock $pattern have $free free sinks"
+  if {$free < $min_spare_sinks} {
+    lappend problems "leaves that clock $pattern have $free free sinks, fewer than $min_spare_sinks"
+  }
+}
 
 # Report the tree and timing
 report_cts -out_file $build_dir/reports/cts_tree.rpt
@@ -301,6 +336,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $build_dir/reports/cts_hold.rpt
 report_slack "Clock tree repaired"
+report_sram_pins "Clock tree repaired"
 report_design_area
 if {[llength $problems]} {
   error "clock fanout: [join [lrange $problems 0 9] {; }]"

@@ -67,23 +67,6 @@ extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
 report_slack "After the last repairs"
 set setup_slack [sta::worst_slack -max]
 
-# Size again on the new extraction while setup misses. The rerouted
-# neighbours of resized cells move the slack that the sizing saw.
-for {set pass 1} {$pass <= 2 && $setup_slack < 0} {incr pass} {
-  set before [snapshot]
-  remove_fillers
-  global_route -start_incremental
-  set fences [lift_fences]
-  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-  restore_fences $fences
-  detailed_placement
-  check_placement
-  reroute_changed $before
-  write_db $build_dir/6_3_fix.odb
-  extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
-  report_slack "Sizing pass $pass"
-  set setup_slack [sta::worst_slack -max]
-}
 set hold_slack [hold_slack]
 set report $build_dir/reports/route_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
@@ -91,6 +74,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+report_sram_pins "Final"
 report_clock_arrivals $build_dir/reports/route_clocks.rpt
 if {$setup_slack < 0 || $hold_slack < 0} {
   puts [format "Timing is not met after the last repairs: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]

@@ -51,23 +51,24 @@ foreach inst [$block getInsts] {
   }
 }
 set total_area [expr {$cell_area + $scan_area + $macro_area}]
-set core_area [expr {$total_area / $core_utilization}]
 puts [format "Cells %.0f um2, scan for %d flops %.0f um2, macros %.0f um2" \
   $cell_area $flops $scan_area $macro_area]
 
-# Size the core on the row and site grid. The width is kept to an even number
-# of sites so that both halves start on a site.
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set column_pair [expr {2 * $site_width}]
-set core_width [expr {ceil($core_area / $core_height / $column_pair) * $column_pair}]
+# Take the outline that the SoC reserves. It was sized at RTL freeze from 52%
+# utilization at about 1.8:1, and the utilization is now a result.
+set core_width 2162.88
+set core_height 1205.82
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {2 * $row_height}]
 set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+  error "the core of $core_width x $core_height um is off the site and row grid"
+}
 puts [format "Core %.2f x %.2f um (%d rows), aspect %.3f, utilization %.1f%%" \
   $core_width $core_height $rows [expr {$core_width / $core_height}] \
   [expr {100.0 * $total_area / ($core_width * $core_height)}]]
 
 # Leave a margin of whole tracks between die and core for the pins
-set margin_x [expr {20 * $site_width}]
-set margin_y [expr {2 * $row_height}]
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 set die_x1 [expr {$core_x1 + $margin_x}]
@@ -85,9 +86,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Fence each channel into its own half. The fences cover the whole core,
 # because the global placer leaves no room for cells outside them. The shared
-# logic (register file, ring node and reset synchronizers) joins the west fence
-# next to the ring pins. A fence of its own would not do: the placer counts the
-# area of every cut row against each fence, which leaves a narrow one negative.
+# logic joins the west fence. A fence of its own would not do: the placer
+# counts the area of the cut rows far outside a small fence against it (GPL-0017
+# gave 218,609 um2 of fixed cells in a box of 32,000 um2), and diverges.
 set half_width [expr {$core_width / 2}]
 set y0 [expr {round($margin_y * $dbu)}]
 set y1 [expr {round($core_y1 * $dbu)}]

@@ -13,20 +13,46 @@ file mkdir $build_dir/reports
 read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Buffer the ports
+# Buffer the ports and the SRAM pins
 buffer_ports
+buffer_sram_pins
 join_fences
 
-# Global placement. Timing-driven mode is off by default: its virtual repair
-# stops with RSZ-2008 in the fenced core, and the buffers that it would keep
-# otherwise fall outside every fence.
+# Global placement, timing-driven. Its virtual repair stopped with RSZ-2008
+# on earlier netlists (see runs/r13); with the SRAM pins buffered and the
+# registered clear it runs through.
 set density 0.60
-set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 0}]
+set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
 if {$timing_driven} {
   global_placement -density $density -timing_driven -keep_resize_below_overflow 0
 } else {
   global_placement -density $density
 }
+place_sram_buffers
+
+# Move the ring node against the west edge by its pins, keeping the order that
+# global placement gave its cells. A fence of its own stops the placer (see
+# flow/floorplan.tcl), so the box acts as a guide and detailed placement
+# legalizes the cells in it.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set guide [list [$core xMin] [expr {round(270 * $dbu)}] [expr {[$core xMin] + round(160 * $dbu)}] [expr {round(470 * $dbu)}]]
+set ring_cells [lmap inst [$block getInsts] {expr {[string match u_ring_node.* [$inst getName]] ? $inst : [continue]}}]
+set xs [lmap inst $ring_cells {lindex [$inst getLocation] 0}]
+set ys [lmap inst $ring_cells {lindex [$inst getLocation] 1}]
+set x_min [tcl::mathfunc::min {*}$xs]
+set y_min [tcl::mathfunc::min {*}$ys]
+set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
+set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+lassign $guide guide_x0 guide_y0 guide_x1 guide_y1
+foreach inst $ring_cells x $xs y $ys {
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation \
+    [expr {$guide_x0 + round(double($x - $x_min) / $x_span * ($guide_x1 - $guide_x0 - $width))}] \
+    [expr {$guide_y0 + round(double($y - $y_min) / $y_span * ($guide_y1 - $guide_y0 - round($row_height * $dbu)))}]
+}
+puts "Moved [llength $ring_cells] ring node cells against the west edge"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup with ideal clocks
@@ -60,6 +86,7 @@ if {[llength $chained]} {
 join_fences
 
 # Detailed placement
+move_into_rows
 detailed_placement
 check_placement -verbose
 connect_supplies
@@ -75,6 +102,7 @@ report_tns -digits 3 >> $report
 report_wns -digits 3 >> $report
 report_tns -digits 3
 report_wns -digits 3
+report_sram_pins "Placement"
 report_design_area
 
 # Every endpoint must be constrained. The scan inputs are left out, because

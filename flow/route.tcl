@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 set ::clock_tree_built 1
 read_constraints func
+source flow/routed.tcl
 
 # Global routing. Metal2 and Metal3 keep most of their tracks for pin access,
 # which more than halves the time of detailed routing.
@@ -22,16 +23,25 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_slack "Global route"
 
-# Repair slew, capacitance and hold on the routed estimates. Nets that pass
-# between the SRAM rows run far longer than placement estimated.
+# Repair on the global routes. Setup is repaired here with a margin for the
+# gap between these estimates and extraction, so that detailed routing starts
+# with timing nearly met. The resizer routes its own new nets, and the cells
+# that legalization moves are routed again incrementally.
+set route_setup_margin 0.15
 set fences [lift_fences]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 repair_hold 0.03
 restore_fences $fences
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_slack "Global route repaired"
+report_sram_pins "Global route repaired"
 
 # Antenna repair on the global routes
-set diode sg13g2_antennanp
 set fences [lift_fences]
 repair_antennas $diode -iterations 5 -ratio_margin 20
 restore_fences $fences
@@ -40,31 +50,21 @@ connect_supplies
 write_guides $build_dir/route.guide
 write_db $build_dir/5_1_grt.odb
 
+# Hold every SRAM pin to half of its load and slew limits before detailed
+# routing, so that no reroute can take it over
+set crowded [report_sram_pins "Detailed route entry" 0.5]
+if {[llength $crowded]} {
+  error "[llength $crowded] SRAM pins are over half of a limit, for example [lrange $crowded 0 4]"
+}
+
 # Fill the rows before detailed routing. Decap cells are left out, because
 # their Metal1 breaks M1.b beside some cells.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement
 connect_supplies
 
 # Detailed routing
-set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
-# Repair the antennas that the detailed routes leave, with room made for the
-# diodes by lifting the fill
-proc repair_routed_antennas {} {
-  global diode fill_cells drc_report build_dir
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    set fences [lift_fences]
-    repair_antennas $diode -iterations 5 -ratio_margin 20
-    restore_fences $fences
-    check_placement
-    filler_placement $fill_cells
-    connect_supplies
-    detailed_route -output_drc $drc_report -verbose 1
-  }
-}
 repair_routed_antennas
 write_db $build_dir/5_2_route.odb

@@ -46,8 +46,6 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-set core_utilization 0.52
-set core_aspect 1.8
 set site_width 0.48
 set row_height 3.78
 
@@ -91,6 +89,11 @@ proc read_constraints {mode} {
   if {$failed} {
     error "$::sdc_file: $message"
   }
+
+  # Hold every slew to 0.8 ns in the flow, well inside the kit's 2.5 ns. Long
+  # nets from weak gates met the kit's limit at 1.4 ns and then set the worst
+  # path after routing.
+  set_max_transition 0.8 [current_design]
 }
 
 # Connect every supply pin and fail on any that is left open
@@ -305,4 +308,195 @@ proc report_clock_arrivals {path} {
     }
   }
   close $file
+}
+
+# Give every SRAM signal pin a buffer of its own beside it. An output then
+# drives only a short stub and one buffer input, and an input is driven from a
+# few microns away, so no later reroute can push a pin over its load or slew
+# limit. The net between buffer and pin is not to be touched, so that repair
+# neither removes the buffer nor buffers the stub. Marking the buffer itself
+# would stop repair from buffering the net that drives it (RSZ-3006).
+proc buffer_sram_pins {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set masters [dict create OUTPUT [$db findMaster sg13g2_buf_4] INPUT [$db findMaster sg13g2_buf_2]]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set direction [$iterm getIoType]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![dict exists $masters $direction] ||
+          [string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$direction eq "INPUT" && ($driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} {
+        continue
+      }
+      set name sram_buffer_[llength $buffers]
+      set buffer [odb::dbInst_create $block [dict get $masters $direction] $name]
+      set stub [odb::dbNet_create $block ${name}_net]
+      if {$direction eq "OUTPUT"} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} {
+            $load disconnect
+            $load connect $stub
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          $bterm connect $stub
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $stub
+        set short $net
+      } else {
+        $iterm disconnect
+        $iterm connect $stub
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $stub
+        set short $stub
+      }
+      $short setDoNotTouch 1
+      lappend buffers $buffer
+    }
+  }
+  puts "Buffered [llength $buffers] SRAM signal pins"
+  return $buffers
+}
+
+# Move each SRAM pin buffer next to its pin, outside the macro's halo, and join
+# the fence of its macro. Detailed placement then legalizes them.
+proc place_sram_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set halo [expr {round(2 * $::row_height * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sram_buffer_* [$inst getName]]} {
+      continue
+    }
+    set pin NULL
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq "NULL"} {
+      error "[$inst getName] is no longer next to an SRAM pin"
+    }
+    set macro [[$pin getInst] getBBox]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+      set y [expr {[$macro yMin] - $halo - [[$inst getMaster] getHeight]}]
+    } else {
+      set y [expr {[$macro yMax] + $halo}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set group [[$pin getInst] getGroup]
+    if {$group ne "NULL" && [$inst getGroup] ne $group} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $group addInst $inst
+    }
+    incr moved
+  }
+  puts "Moved $moved SRAM pin buffers to their pins"
+}
+
+# Print the worst SRAM pin against its load and slew limits at the slow
+# corner, and return the pins over the given share of either limit
+proc report_sram_pins {stage {share 1.0}} {
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set worst_load {0 none}
+  set worst_slew {0 none}
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $name]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set ratio [expr {[[get_nets -of_objects $pin] capacitance $scene max] / 64e-15}]
+        if {$ratio > [lindex $worst_load 0]} {
+          set worst_load [list $ratio $name]
+        }
+      } else {
+        set ratio [expr {[get_property $pin slew_max] / 0.5952}]
+        if {$ratio > [lindex $worst_slew 0]} {
+          set worst_slew [list $ratio $name]
+        }
+      }
+      if {$ratio > $share} {
+        lappend over $name
+      }
+    }
+  }
+  puts [format "%s, worst SRAM load %.0f%% of 64 fF at %s, worst SRAM input slew %.0f%% of 0.595 ns at %s" \
+    $stage [expr {100 * [lindex $worst_load 0]}] [lindex $worst_load 1] \
+    [expr {100 * [lindex $worst_slew 0]}] [lindex $worst_slew 1]]
+  return $over
+}
+
+# Move every movable cell whose centre lies on no row to the nearest row
+# segment. Repair places the buffers of long nets along the wire, some in the
+# blocked band between the SRAM rows, farther from a free row than detailed
+# placement searches.
+proc move_into_rows {} {
+  set block [ord::get_db_block]
+  set row_height [expr {round($::row_height * [$block getDefUnits])}]
+  set core_y [[$block getCoreArea] yMin]
+  set spans {}
+  set all {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [expr {([$box yMin] - $core_y) / $row_height}] [list [$box xMin] [$box xMax]]
+    lappend all [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set index [expr {($y - $core_y) / $row_height}]
+    set on_row 0
+    if {[dict exists $spans $index]} {
+      foreach span [dict get $spans $index] {
+        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+          set on_row 1
+          break
+        }
+      }
+    }
+    if {$on_row} {
+      continue
+    }
+    set best {}
+    foreach segment $all {
+      lassign $segment x0 x1 row_y
+      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+      set distance [expr {$dx + abs($y - $row_y - $row_height / 2)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance [expr {min(max($x, $x0), $x1 - [$box getDX])}] $row_y]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+  }
+  puts "Moved $moved cells off blocked areas onto rows"
 }

@@ -20,9 +20,10 @@ set rtl_files [concat [list $package] [lsearch -all -inline -not -exact $rtl_fil
 read_slang {*}$rtl_files --top $design --keep-hierarchy
 hierarchy -check -top $design
 
-# Keep each channel as a module of its own until mapping is done, so that its
-# cells keep the u_chan_a or u_chan_b prefix and no register merges across heads.
-setattr -mod -set keep_hierarchy 1 {rdc_channel$*}
+# Keep each channel and the ring node as modules of their own until mapping is
+# done, so that their cells keep the u_chan_a, u_chan_b or u_ring_node prefix
+# for the fences, and no register merges across heads.
+setattr -mod -set keep_hierarchy 1 {rdc_channel$*} {rdc_ring_node*}
 synth -top $design -flatten -noabc
 
 # Name each flop after the register it holds
@@ -63,9 +64,9 @@ insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped
 
 # Flatten the block. Mapped cells get public names first, or flattening would
-# drop their u_chan_a or u_chan_b prefix.
+# drop their module prefix.
 yosys rename -enumerate -pattern cell_%
-setattr -mod -unset keep_hierarchy {rdc_channel$*}
+setattr -mod -unset keep_hierarchy {rdc_channel$*} {rdc_ring_node*}
 flatten
 opt_clean -purge
 hierarchy -check -top $design

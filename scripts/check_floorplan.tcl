@@ -26,11 +26,15 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set half [expr {[$core dx] / 2}]
 
-# Flow settings
-result utilization_setting [expr {abs($core_utilization - 0.52) < 1e-6}] "core_utilization $core_utilization, target 0.52"
-result aspect_setting [expr {abs($core_aspect - 1.8) < 1e-6}] "core_aspect $core_aspect, target 1.8"
+# Outline fixed at RTL freeze
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+result outline [expr {abs($die_width - 2182.08) < 0.005 && abs($die_height - 1220.94) < 0.005 &&
+  abs($core_width - 2162.88) < 0.005 && abs($core_height - 1205.82) < 0.005}] \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um, target die 2182.08 x 1220.94, core 2162.88 x 1205.82" \
+  $die_width $die_height $core_width $core_height]
 
-# Outline
+# Aspect
 set aspect [expr {$core_width / $core_height}]
 result aspect [expr {$aspect > 1.75 && $aspect < 1.85}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 result long_edge_south [expr {$core_width > $core_height}] "the south edge is the long one"
