@@ -163,11 +163,13 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 
 # Hand-off views: the abstract, netlists and constraints, a timing model for
 # each corner, the parasitics and the layout. They are taken from the final
-# database, parasitics and GDS as they stand, so run make eco gds first. The
-# views never start the back end themselves.
+# database, parasitics and GDS in $(BUILD) as they stand, and never start the
+# back end themselves, so the same rules serve the base and the defect-hold
+# revision (make views BUILD=<its build folder>).
 VIEWS := $(BUILD)/views
 VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final.gds
 VIEW_SESSION := $(OPENROAD) -no_splash -exit flow/views.tcl
+CHECK_LIBERTY := python3 scripts/check_liberty.py
 
 .PHONY: views
 views: $(addprefix $(VIEWS)/,rdc.lef rdc.v rdc_power.v rdc_func.sdc rdc_shift.sdc \
@@ -175,9 +177,9 @@ views: $(addprefix $(VIEWS)/,rdc.lef rdc.v rdc_power.v rdc_func.sdc rdc_shift.sd
 
 $(STAMPS)/views.sha: FORCE
 	@for file in $(VIEW_INPUTS); do \
-	  [ -f $$file ] || { echo "$$file is missing, run make eco gds first"; exit 1; }; \
+	  [ -f $$file ] || { echo "$$file is missing, build the routed database and its GDS first"; exit 1; }; \
 	done
-	$(call stamp,flow/views.tcl $(SETUP) constraints/rdc.sdc $(VIEW_INPUTS))
+	$(call stamp,flow/views.tcl $(SETUP) constraints/rdc.sdc scripts/check_liberty.py $(VIEW_INPUTS))
 
 $(addprefix $(VIEWS)/,rdc.lef rdc.v rdc_power.v rdc_func.sdc) &: $(STAMPS)/views.sha
 	$(call run,VIEW=func $(VIEW_SESSION),views_func)
@@ -188,12 +190,15 @@ $(VIEWS)/rdc_shift.sdc: $(STAMPS)/views.sha
 # One session per corner, so that each loads only its own Liberty
 $(VIEWS)/rdc_slow.lib: $(STAMPS)/views.sha
 	$(call run,VIEW=slow $(VIEW_SESSION),views_slow)
+	$(CHECK_LIBERTY) $@
 
 $(VIEWS)/rdc_typ.lib $(VIEWS)/rdc_typ.spef &: $(STAMPS)/views.sha
 	$(call run,VIEW=typ $(VIEW_SESSION),views_typ)
+	$(CHECK_LIBERTY) $(VIEWS)/rdc_typ.lib
 
 $(VIEWS)/rdc_fast.lib: $(STAMPS)/views.sha
 	$(call run,VIEW=fast $(VIEW_SESSION),views_fast)
+	$(CHECK_LIBERTY) $@
 
 $(addprefix $(VIEWS)/,rdc.gds rdc_slow.spef rdc_fast.spef) &: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)

@@ -99,6 +99,12 @@ if {$view in $model_corners} {
   proc set_driving_cell {args} {}
   read_constraints func
 
+  # Free scan_en and test_mode so that the model times both modes at once.
+  # write_timing_model drops the port delays and derates and measures each arc
+  # from the port, so the clock periods never enter it, and the case analysis
+  # is all that tells the modes apart. Each arc keeps the worse of the two.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+
   set lib $views_dir/rdc_$view.lib
   write_timing_model -library_name rdc_$view -cell_name $design $lib
 

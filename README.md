@@ -99,6 +99,7 @@ about three hours on 8 threads and runs outside CI.
 | `scripts/scan_shift_check.sh` | a pattern shifted through every stitched chain | `make scan-check` |
 | `scripts/check_route.tcl` | global-route overflow in the channels between SRAMs, router markers at SRAM pins, clock skew and insertion delay | `make route-check` |
 | `scripts/power_sources.py --check` | the IR run's feed points against the routed TopMetal1 straps | `make power-check` |
+| `scripts/check_liberty.py` | every port of each Liberty view but the clocks has its timing arcs, the test inputs setup and hold | `make views` |
 
 The SDC sets no clock-path slew limit, so there is no own check of it. The
 adaptation latency is a goal of the sign-off run.
@@ -107,7 +108,9 @@ adaptation latency is a goal of the sign-off run.
 `rdc.lef`, the netlists `rdc.v` and `rdc_power.v`, `rdc_func.sdc` and
 `rdc_shift.sdc`, a Liberty model for each corner (`rdc_slow.lib`,
 `rdc_typ.lib`, `rdc_fast.lib`, each written in a session with only that
-corner loaded), SPEF for each corner and `rdc.gds`.
+corner loaded, with arcs that cover both modes), SPEF for each corner
+and `rdc.gds`. `make views BUILD=build/rdc_hold` does the same for the
+defect-hold revision.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools it drives: Yosys with read_slang, OpenROAD, Verilator, Icarus
@@ -144,8 +147,6 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
   give the same cell statistics with other cell names and order, and the
   placed slack moves between runs (-0.174 to -0.307 ns in r06). Placement
   and repair at 4 threads also vary on one netlist.
-- The Liberty views are for functional mode only: `scan_en` and
-  `test_mode` have no arcs, and the reset pins have a setup arc only.
 - Six mutants survive in run r08 (13, 15 and 21 of all modules, 93, 98 and
   102 of the control logic). They are the kinds that runs/r04 argues are
   invisible at the ports in a zero-delay simulation, where 98 and 102 carried
