@@ -162,18 +162,19 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 	$(call run,$(KLAYOUT) -zz -r flow/gds.py,gds)
 
 # Hand-off views: the abstract, netlists and constraints, a timing model for
-# each corner, the parasitics and the layout. They are taken from the final
-# database, parasitics and GDS in $(BUILD) as they stand, and never start the
-# back end themselves, so the same rules serve the base and the defect-hold
-# revision (make views BUILD=<its build folder>).
+# each corner, the parasitics, the layout and the pin order. They are taken
+# from the final database, DEF, parasitics and GDS in $(BUILD) as they stand,
+# and never start the back end themselves, so the same rules serve the base
+# and the defect-hold revision (make views BUILD=<its build folder>).
 VIEWS := $(BUILD)/views
 VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final.gds
 VIEW_SESSION := $(OPENROAD) -no_splash -exit flow/views.tcl
 CHECK_LIBERTY := python3 scripts/check_liberty.py
 
-.PHONY: views
+.PHONY: views pin-table
 views: $(addprefix $(VIEWS)/,rdc.lef rdc.v rdc_power.v rdc_func.sdc rdc_shift.sdc \
-  rdc_slow.lib rdc_typ.lib rdc_fast.lib rdc_slow.spef rdc_typ.spef rdc_fast.spef rdc.gds)
+  rdc_slow.lib rdc_typ.lib rdc_fast.lib rdc_slow.spef rdc_typ.spef rdc_fast.spef rdc.gds rdc_pins.rst)
+pin-table: $(VIEWS)/rdc_pins.rst
 
 $(STAMPS)/views.sha: FORCE
 	@for file in $(VIEW_INPUTS); do \
@@ -206,17 +207,43 @@ $(addprefix $(VIEWS)/,rdc.gds rdc_slow.spef rdc_fast.spef) &: $(STAMPS)/views.sh
 	cp $(BUILD)/final_slow.spef $(VIEWS)/rdc_slow.spef
 	cp $(BUILD)/final_fast.spef $(VIEWS)/rdc_fast.spef
 
+# Pin order from the routed DEF
+$(STAMPS)/pin_table.sha: FORCE
+	@[ -f $(BUILD)/final.def ] || { echo "$(BUILD)/final.def is missing, build the routed database first"; exit 1; }
+	$(call stamp,scripts/pin_table.py $(BUILD)/final.def)
+
+$(VIEWS)/rdc_pins.rst: $(STAMPS)/pin_table.sha
+	@mkdir -p $(VIEWS)
+	python3 scripts/pin_table.py $(BUILD)/final.def $@
+
+# The pin table script on small layouts. The good one must give its expected
+# table, and the others must be refused with the script's own message.
+PIN_TABLE_TEST := $(BUILD)/pin_table_test
+.PHONY: pin-table-test
+pin-table-test:
+	@mkdir -p $(PIN_TABLE_TEST)
+	python3 scripts/pin_table.py tests/cases/pins_good.def $(PIN_TABLE_TEST)/pins_good.rst
+	diff tests/cases/pins_good.rst $(PIN_TABLE_TEST)/pins_good.rst
+	@for case in pins_none pins_off_edge pins_corner; do \
+	  echo "Expecting $$case.def to be refused"; \
+	  if python3 scripts/pin_table.py tests/cases/$$case.def $(PIN_TABLE_TEST)/$$case.rst > $(PIN_TABLE_TEST)/$$case.log 2>&1; then \
+	    echo "FAIL: $$case.def gave a table"; exit 1; \
+	  fi; \
+	  grep 'PIN TABLE FAIL' $(PIN_TABLE_TEST)/$$case.log || { cat $(PIN_TABLE_TEST)/$$case.log; echo "FAIL: $$case.def stopped for another reason"; exit 1; }; \
+	done
+	@echo "pin-table-test: every case gave what it should"
+
 clean:
 	rm -rf $(BUILD)
 
 # Checks that run on every landing: the bench with coverage and mutants, the
-# flow through placement with its floorplan check, and sign-off's early run on
-# the placed database
+# flow through placement with its floorplan check, sign-off's early run on
+# the placed database, and the pin table script on its cases
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function early
-ci: function place early
+ci: function place early pin-table-test
 
 function:
 	$(SIGNOFF) run signoff/rdc.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(SIGNOFF_OUT)/function

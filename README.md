@@ -79,8 +79,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants,goals`,
 the flow through detailed placement with its floorplan check
-(`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-database. Each stage of the flow saves a database under `build/rdc/`, and a
+(`scripts/check_floorplan.tcl`), `signoff run --early` on the placed
+database, and the pin table script on its test cases. Each stage of the flow saves a database under `build/rdc/`, and a
 stage is redone when the content of its inputs changes.
 
     make signoff
@@ -100,6 +100,7 @@ about three hours on 8 threads and runs outside CI.
 | `scripts/check_route.tcl` | global-route overflow in the channels between SRAMs, router markers at SRAM pins, clock skew and insertion delay | `make route-check` |
 | `scripts/power_sources.py --check` | the IR run's feed points against the routed TopMetal1 straps | `make power-check` |
 | `scripts/check_liberty.py` | every port of each Liberty view but the clocks has its timing arcs, the test inputs setup and hold | `make views` |
+| `scripts/pin_table.py` | every signal pin of the routed DEF on exactly one die edge, written as the pin order table | `make pin-table`, and `make pin-table-test` on its own cases |
 
 The SDC sets no clock-path slew limit, so there is no own check of it. The
 adaptation latency is a goal of the sign-off run.
@@ -108,9 +109,9 @@ adaptation latency is a goal of the sign-off run.
 `rdc.lef`, the netlists `rdc.v` and `rdc_power.v`, `rdc_func.sdc` and
 `rdc_shift.sdc`, a Liberty model for each corner (`rdc_slow.lib`,
 `rdc_typ.lib`, `rdc_fast.lib`, each written in a session with only that
-corner loaded, with arcs that cover both modes), SPEF for each corner
-and `rdc.gds`. `make views BUILD=build/rdc_hold` does the same for the
-defect-hold revision.
+corner loaded, with arcs that cover both modes), SPEF for each corner,
+`rdc.gds` and the pin order `rdc_pins.rst`. `make views BUILD=build/rdc_hold`
+does the same for the defect-hold revision.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools it drives: Yosys with read_slang, OpenROAD, Verilator, Icarus
