@@ -111,7 +111,8 @@ adaptation latency is a goal of the sign-off run.
 `rdc_typ.lib`, `rdc_fast.lib`, each written in a session with only that
 corner loaded, with arcs that cover both modes), SPEF for each corner,
 `rdc.gds` and the pin order `rdc_pins.rst`. `make views BUILD=build/rdc_hold`
-does the same for the defect-hold revision.
+does the same for the defect-hold revision. How you integrate the block is
+described in [doc/integration.rst](doc/integration.rst).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools it drives: Yosys with read_slang, OpenROAD, Verilator, Icarus
