@@ -12,6 +12,7 @@ module rdc_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_NS = 240.0;
   localparam real WATCHDOG_NS = 12_000_000.0;
+  localparam real SLOW_PERIOD_NS = 20.0;
   localparam int OUTPUT_BOUND = 250;
   localparam int SEGMENT_WORDS = SEGMENT_STEPS / WORD_BITS;
   localparam int CASE_CYCLES_MAX = 32768;
@@ -1708,6 +1709,7 @@ module rdc_tb;
 
   task automatic test_disable();
     int start;
+    real nominal_ns;
 
     zone[0] = 5'd3;
     zone[1] = 5'd6;
@@ -1913,6 +1915,57 @@ module rdc_tb;
     check_set(0, 8, "disable, set loaded before the disable");
     check_set(1, 9, "disable, set loaded before the disable");
     drain("disable");
+
+    // Disable, enable and read a table inside one fill
+    // The read must reach the channel while it still waits in MASK. Three frames take longer
+    // than the fill at the nominal clock, so clk is slowed to 20 ns for these rounds.
+    nominal_ns = clk_period_ns;
+    for (int ch = 0; ch < 2; ch++) begin
+      frame_t access;
+      logic [DATA_BITS-1:0] expected;
+
+      note($sformatf("disable: channel %s disabled, enabled and read within the fill, clk at %.1f ns",
+                     channel_name(ch), SLOW_PERIOD_NS));
+      clk_period_ns = SLOW_PERIOD_NS;
+      wait_cycles(2);
+      access = request_frame(COMMAND_READ, table_addr(ch, 1, 8 * 5 + 2), '0);
+      burst_requests.delete();
+      burst_requests.push_back(request_frame(COMMAND_WRITE, ADDR_CTRL, ch ? 32'h31 : 32'h32));
+      burst_requests.push_back(request_frame(COMMAND_WRITE, ADDR_CTRL, CTRL_RESET));
+      burst_requests.push_back(access);
+
+      // Release the reset so that the fill starts 9 ring cycles before the first update
+      core_reset_assert();
+      start = ring_bits;
+      fork
+        ring_run_burst();
+        begin
+          wait (ring_bits >= start + 40);
+          core_reset_release();
+        end
+      join
+
+      // Check the three results and the word read
+      ring_label = "disable, read in MASK";
+      check_leftover();
+      foreach (burst_results[i]) check_done(burst_requests[i], burst_results[i]);
+      expected = reset_word(1, 8 * 5 + 2);
+      if (burst_results[2][31:0] !== expected) begin
+        error($sformatf("disable: read of channel %s in MASK gives %h, expected %h", channel_name(ch),
+                        burst_results[2][31:0], expected));
+      end
+      clk_period_ns = nominal_ns;
+      wait_cycles(2);
+      wait_status(32'h33, 32'h33, "disable, running after the read in MASK");
+      clear_models(ch);
+    end
+
+    // Run both channels again after the slow rounds
+    set_streams(1'b1);
+    wait_cycles(800);
+    check_zone(0, "disable, after the reads in MASK");
+    check_zone(1, "disable, after the reads in MASK");
+    drain("disable, after the reads in MASK");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2155,6 +2208,7 @@ module rdc_tb;
     frame_t request;
     logic [DATA_BITS-1:0] data;
     bit accepted_before;
+    int start;
 
     zone[0] = 5'd3;
     zone[1] = 5'd7;
@@ -2205,7 +2259,6 @@ module rdc_tb;
     note("core_reset: ring update in the first cycles after rst_n rises");
     accepted_before = 1'b0;
     for (int j = 1; j <= 6; j++) begin
-      int start;
       ring_write(12'h100, 32'h9);
       start = ring_bits;
       fork
@@ -2237,6 +2290,25 @@ module rdc_tb;
                      result[47:44] === RESULT_DONE ? "accepted" : "refused"));
       expect_register(12'h100, 32'h7, "core_reset, STEP after the reset");
     end
+
+    // Reset both channels while they wait disabled for the fill
+    // The channels enter MASK when CTRL lands in the fill and stay there until it ends. A
+    // second reset meets them in MASK and must leave them running from the first sample.
+    note("core_reset: rst_n asserted while both disabled channels wait in MASK for the fill");
+    core_reset_assert();
+    start = ring_bits;
+    fork
+      write_ctrl(32'h30);
+      begin
+        wait (ring_bits >= start + 40);
+        core_reset_release();
+        wait (ring_bits >= start + FRAME_BITS + 13);
+        note("core_reset: rst_n asserted 12 ring cycles after the CTRL update, inside the fill");
+        core_reset();
+      end
+    join
+    wait_status(32'h33, 32'h33, "core_reset, running after a reset in MASK");
+    expect_register(ADDR_CTRL, CTRL_RESET, "core_reset, CTRL after a reset in MASK");
     wait_cycles(600);
     drain("core_reset");
   endtask
