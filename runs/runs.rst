@@ -101,6 +101,7 @@ this table.
      - 41,953 synthesized, 52,082 placed
      - 789,124
 
-The bench's mutant results are in :doc:`r04_mutants`. ``runs/signoff.csv``
-is written by ``signoff run signoff/rdc.toml --record`` (run r09), and the
-sign-off's record check compares later runs with it.
+The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
+the clear registered once per unit, in :doc:`r10_mutants`.
+``runs/signoff.csv`` is written by ``signoff run signoff/rdc.toml --record``
+(run r09), and the sign-off's record check compares later runs with it.

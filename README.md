@@ -149,7 +149,6 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
   give the same cell statistics with other cell names and order, and the
   placed slack moves between runs (-0.174 to -0.307 ns in r06). Placement
   and repair at 4 threads also vary on one netlist.
-- Six mutants survive in run r08 (13, 15 and 21 of all modules, 93, 98 and
-  102 of the control logic). They are the kinds that runs/r04 argues are
-  invisible at the ports in a zero-delay simulation, where 98 and 102 carried
-  the numbers 99 and 104.
+- Five mutants survive in run r10 (13, 15 and 21 of all modules, 98 and
+  102 of the control logic). runs/r10 gives the reason why each is invisible
+  at the ports in a zero-delay simulation.
