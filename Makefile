@@ -280,6 +280,24 @@ $(BUILD)/reports/check_route.rpt: $(STAMPS)/route_check.sha
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) -no_splash -exit scripts/check_route.tcl 2>&1 | tee $@
 
+# Parasitic estimates of placement and global routing against the extracted
+# parasitics of the final database. Like the views, it never starts the back
+# end itself.
+RC_THREADS ?= 2
+RC_INPUTS := $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+.PHONY: rc-correlation
+rc-correlation: $(BUILD)/reports/rc_correlation.rpt
+
+$(STAMPS)/rc_correlation.sha: FORCE
+	@for file in $(RC_INPUTS); do \
+	  [ -f $$file ] || { echo "$$file is missing, run make fix first"; exit 1; }; \
+	done
+	$(call stamp,scripts/rc_correlation.tcl $(SETUP) constraints/rdc.sdc $(RC_INPUTS))
+
+$(BUILD)/reports/rc_correlation.rpt: $(STAMPS)/rc_correlation.sha
+	@mkdir -p $(BUILD)/reports
+	$(call run,THREADS=$(RC_THREADS) $(OPENROAD) -no_splash -exit scripts/rc_correlation.tcl,rc_correlation)
+
 # Feed points of the IR drop run against the routed straps
 .PHONY: power-check
 power-check: $(BUILD)/reports/power_sources.rpt
