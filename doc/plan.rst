@@ -579,6 +579,26 @@ of hold at the slow corner, and 0.34 and 0.37 ns at the fast corner, so hold
 buffers of about 0.8 ns are expected at the SRAM inputs. SRAM clock pins are
 balanced against the flops that launch to them and capture from them.
 
+Parasitics
+----------
+
+Placement and the first pass of each ECO round time on a Steiner estimate
+with one resistance and capacitance per um for signal nets and another for
+clock nets (``set_wire_rc``). Global routing estimates from its guides with
+values per layer and per via (``set_layer_rc``). The routed database is
+extracted with the kit's OpenRCX rules, and the capacitance is scaled by 1.12
+for the slow corner and 0.88 for the fast corner, with resistance left
+nominal. The flow's values must carry the same corner scaling as the SPEF
+that they stand in for.
+
+On average the estimates match extraction within a few percent in
+capacitance, but a single net can be off by 30% either way, and the nets of
+the critical paths are mostly underestimated. You should therefore repair on
+estimates with a setup margin of at least 0.3 ns and judge timing only on
+extracted parasitics. You can repeat the comparison on a routed build with
+``make rc-correlation``. The fitted values per layer and the settings for
+the flow are given in :doc:`../runs/r12_rc_correlation`.
+
 Defect-hold revision
 --------------------
 

@@ -102,6 +102,8 @@ this table.
      - 789,124
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
-the clear registered once per unit, in :doc:`r10_mutants`.
-``runs/signoff.csv`` is written by ``signoff run signoff/rdc.toml --record``
-(run r09), and the sign-off's record check compares later runs with it.
+the clear registered once per unit, in :doc:`r10_mutants`. The flow's
+parasitic estimates are compared with extraction on the r09 database in
+:doc:`r12_rc_correlation`. ``runs/signoff.csv`` is written by
+``signoff run signoff/rdc.toml --record`` (run r09), and the sign-off's record
+check compares later runs with it.

@@ -105,6 +105,11 @@ about three hours on 8 threads and runs outside CI.
 The SDC sets no clock-path slew limit, so there is no own check of it. The
 adaptation latency is a goal of the sign-off run.
 
+`make rc-correlation` compares the flow's placement and global-route
+estimates with the extracted parasitics of `final.odb`, and writes wire RC
+fitted to the extraction to `build/rdc/reports/rc_settings.tcl`. It is a
+measurement rather than a check, so `make signoff` does not run it.
+
 `make views` writes the hand-off views to `build/rdc/views/`: the abstract
 `rdc.lef`, the netlists `rdc.v` and `rdc_power.v`, `rdc_func.sdc` and
 `rdc_shift.sdc`, a Liberty model for each corner (`rdc_slow.lib`,
