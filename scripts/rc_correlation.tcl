@@ -428,7 +428,7 @@ proc output {line} {
   puts $line
 }
 output "Parasitic correlation of $routed_db"
-output "Extraction $spef(slow) (capacitance x1.12) and $spef(fast) (x0.88), resistance nominal in both"
+output "Extraction $spef(slow) and $spef(fast) as the flow scaled them, resistance not scaled"
 output "Estimates with the kit's setRC.tcl, global route with the layer adjustments of flow/route.tcl"
 output ""
 
