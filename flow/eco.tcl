@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 read_db $build_dir/5_2_route.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -34,12 +34,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # the buffers that it adds by wire load models (EST-0027). One such round
   # left the core reset's fan-out behind an sg13g2_buf_1 driving 0.28 pF, at
   # -2.1 ns. The first pass therefore estimates every net from placement and
-  # repairs slew, capacitance, setup and hold. The margins keep the SRAM pins
-  # (64 fF, 0.6 ns) clear of rerouted wire.
+  # repairs slew, capacitance, setup and hold. The setup margin covers the
+  # coupling that the estimate misses on dense paths, 0.31 ns on the worst
+  # path of runs/r12.
   set fences [lift_fences]
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
   repair_hold 0.05
 
   # The placement estimate misses detours, so the second pass reads the

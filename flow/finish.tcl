@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 read_db $build_dir/6_eco.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 read_db $build_dir/6_2_finish.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -121,18 +121,8 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 save_image -width 1600 $build_dir/reports/final.png
-# Extract the saved database for each corner in a session of its own, with
-# the capacitance scaled by 1.12 and 0.88 as in the ECO rounds
-set script $build_dir/final_extract.tcl
-set file [open $script w]
-puts $file "read_db $build_dir/final.odb"
-puts $file "extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules"
-puts $file "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
-puts $file "write_spef $build_dir/final_slow.spef"
-puts $file "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]"
-puts $file "write_spef $build_dir/final_fast.spef"
-close $file
-exec openroad -no_splash -exit $script > $build_dir/final_extract.log 2>@1
+# Extract the saved database for each corner
+extract_saved $build_dir/final.odb $build_dir/final
 
 # Sign-off judges antennas and routing; the flow lists what its own checks
 # saw, and stops only on a net that has no wire.

@@ -23,14 +23,15 @@ proc repair_routed_antennas {} {
 # Extract a saved database in a session of its own. Extraction merges the
 # router's wires into shapes that a later detailed_route rejects (DRT-1010).
 # The rules are nominal, so the slow and fast corners take 1.12 and 0.88 times
-# the capacitance, as sign-off does.
+# the capacitance, as sign-off does. Each adjust_rc scales the extracted values,
+# not those of the call before.
 proc extract_saved {odb name} {
   set file [open ${name}_extract.tcl w]
   puts $file "read_db $odb"
   puts $file "extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules"
   puts $file "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
   puts $file "write_spef ${name}_slow.spef"
-  puts $file "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]"
+  puts $file "adjust_rc -cc_factor 0.88 -gndc_factor 0.88"
   puts $file "write_spef ${name}_fast.spef"
   close $file
   exec openroad -no_splash -exit ${name}_extract.tcl > ${name}_extract.log 2>@1

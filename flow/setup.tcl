@@ -500,3 +500,26 @@ proc move_into_rows {} {
   }
   puts "Moved $moved cells off blocked areas onto rows"
 }
+
+# Set the wire and via parasitics that the estimates use. The values are
+# fitted to extraction of a routed database (runs/r12): the kit's set gives
+# Metal5 half its extracted capacitance and each via a tenth of its 20 ohms.
+# Capacitance carries the corners' scaling of 1.12 and 0.88.
+proc set_wire_parasitics {} {
+  foreach {corner scale} {slow 1.0 fast 0.7857} {
+    foreach {layer resistance capacitance} {
+      Metal2 4.379E-04 1.622E-04
+      Metal3 4.417E-04 1.799E-04
+      Metal4 4.346E-04 1.631E-04
+      Metal5 4.393E-04 1.683E-04
+    } {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance 2.0E-02
+    }
+    set_wire_rc -corner $corner -signal -resistance 1.743E-03 -capacitance [expr {1.738E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 1.794E-03 -capacitance [expr {1.552E-04 * $scale}]
+  }
+}

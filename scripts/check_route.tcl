@@ -371,7 +371,7 @@ foreach net [$block getNets] {
     break
   }
 }
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints func
 if {$wired} {
