@@ -26,8 +26,11 @@ hierarchy -check -top $design
 setattr -mod -set keep_hierarchy 1 {rdc_channel$*} {rdc_ring_node*}
 synth -top $design -flatten -noabc
 
-# Name each flop after the register it holds
+# Name each flop after the register it holds. Sort the design after splitnets,
+# which adds the bit wires in pointer order, or cell and net names change
+# from run to run.
 splitnets
+sort
 opt_clean -purge
 yosys rename -wire {t:$_*DFF*}
 
