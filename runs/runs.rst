@@ -100,6 +100,16 @@ this table.
      - 0 markers, LVS clean
      - 41,953 synthesized, 52,082 placed
      - 789,124
+   * - :doc:`r11_repeatable`
+     - 2cb24ff
+     - detailed placement, two runs
+     - -0.168
+     - -7.169
+     - not run
+     - not routed
+     - not routed
+     - 41,508 synthesized, 49,022 placed
+     - 597,171 synthesized
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
