@@ -150,10 +150,8 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
   fence for the shared logic.
 - The cell count is 1.31 times the planned 32,000, with the area on plan (see
   runs/r01).
-- Synthesis is not reproducible name for name. Two runs of the same commit
-  give the same cell statistics with other cell names and order, and the
-  placed slack moves between runs (-0.174 to -0.307 ns in r06). Placement
-  and repair at 4 threads also vary on one netlist.
+- Synthesis and placement repeat byte for byte between runs of one commit
+  (runs/r11). The stages after placement have not been checked for this.
 - Five mutants survive in run r10 (13, 15 and 21 of all modules, 98 and
   102 of the control logic). runs/r10 gives the reason why each is invisible
   at the ports in a zero-delay simulation.
