@@ -450,20 +450,47 @@ proc report_sram_pins {stage {share 1.0}} {
   return $over
 }
 
-# Move every movable cell whose centre lies on no row to the nearest row
-# segment. Repair places the buffers of long nets along the wire, some in the
-# blocked band between the SRAM rows, farther from a free row than detailed
-# placement searches.
+# Move every movable cell whose centre lies on no free row to the nearest free
+# row segment. Repair places the buffers of long nets along the wire, some in
+# the blocked band between the SRAM rows, and detailed placement then failed
+# on a few of them (DPL-0004, DPL-0033).
 proc move_into_rows {} {
   set block [ord::get_db_block]
   set row_height [expr {round($::row_height * [$block getDefUnits])}]
   set core_y [[$block getCoreArea] yMin]
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set spans {}
   set all {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend spans [expr {([$box yMin] - $core_y) / $row_height}] [list [$box xMin] [$box xMax]]
-    lappend all [list [$box xMin] [$box xMax] [$box yMin]]
+    set free [list [list [$box xMin] [$box xMax]]]
+    foreach blocked $hard {
+      lassign $blocked bx0 by0 bx1 by1
+      if {$by0 >= [$box yMax] || $by1 <= [$box yMin]} {
+        continue
+      }
+      set left {}
+      foreach span $free {
+        lassign $span x0 x1
+        if {$bx0 > $x0} {
+          lappend left [list $x0 [expr {min($x1, $bx0)}]]
+        }
+        if {$bx1 < $x1} {
+          lappend left [list [expr {max($x0, $bx1)}] $x1]
+        }
+      }
+      set free $left
+    }
+    foreach span $free {
+      dict lappend spans [expr {([$box yMin] - $core_y) / $row_height}] $span
+      lappend all [list {*}$span [$box yMin]]
+    }
   }
   set moved 0
   foreach inst [$block getInsts] {
