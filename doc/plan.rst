@@ -597,7 +597,53 @@ the critical paths are mostly underestimated. You should therefore repair on
 estimates with a setup margin of at least 0.3 ns and judge timing only on
 extracted parasitics. You can repeat the comparison on a routed build with
 ``make rc-correlation``. The fitted values per layer and the settings for
-the flow are given in :doc:`../runs/r12_rc_correlation`.
+the flow are given in :doc:`../runs/r12_rc_correlation`, and every stage of
+the flow uses them in place of the kit's values.
+
+Setup is repaired three times on estimates. Placement repairs to zero slack
+with ideal clocks. After global routing, setup is repaired to a margin of
+0.15 ns on the guides' parasitics, which read above extraction on average
+(1.23 in the median) but up to 15% low on long nets before Metal5 was
+corrected, so that detailed routing starts with timing nearly met. The first
+pass of each ECO round repairs on the placement estimate to a margin of
+0.3 ns, and the second pass sizes on extracted parasitics.
+
+Clock tree
+----------
+
+Each clock has one tree from its pin, with an ``sg13g2_buf_16`` at the root,
+``sg13g2_buf_8`` in the trunk and ``sg13g2_buf_4`` at the leaves. Leaves hold
+up to eight sinks (the kit's fanout limit). The leaves that clock the input
+stage registers (``s1_*``) of each channel and the register file keep at
+least eight free sinks each for the defect-hold revision, so only there a
+leaf holds at most six. Each SRAM is hung on a copy of the leaf buffer nearest to its clock
+pins, so that it is clocked with the registers that talk to it. The trellis,
+exchange and channel clock gates sit in the tree like buffers, and the tree
+builder balances the gated branches against the free ones.
+
+The targets at the slow corner, judged on the routed and extracted database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - insertion delay of ``clk``
+     - at most 2.5 ns
+     - the port budgets are taken against the mean arrival
+   * - skew across the registers of ``clk``
+     - at most 0.5 ns
+     - about 7% of the period
+   * - SRAM clock against its registers
+     - within 0.2 ns
+     - the SRAM read path takes 6.0 of 7.04 ns, and the inputs need hold
+   * - clock tree power
+     - at most 15 mW
+     - 21.3 of 74.4 mW in run r09 with every leaf on an ``sg13g2_buf_8``
+   * - hold buffers
+     - fewer than 571 (run r09)
+     - hold buffers follow skew
 
 Defect-hold revision
 --------------------
@@ -610,8 +656,7 @@ pipeline and into ``writeback_allowed``. Because the hold is taken at the input
 stage, it covers the samples that arrive during it, which reach the level
 update 17 cycles later. The base revision already carries the inhibit and
 paces the save on ``writeback_allowed``, so the revision only drives them from
-the counter. Placement keeps spare room near the input stage and the table
-manager, and the clock tree keeps leaves of at most 6 sinks near
-``rdc_lms``, ``rdc_table_mgr`` and ``rdc_regs``, so that the new flops join
-existing leaves within the kit's fanout limit of 8. The change is a scripted
+the counter. The clock tree keeps free sinks on the leaves of the input
+stage registers and the register file (see Clock tree), so that
+the new flops join existing leaves within the kit's fanout limit of 8. The change is a scripted
 ECO on the routed database.

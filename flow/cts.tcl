@@ -11,15 +11,13 @@ file mkdir $build_dir/reports
 read_constraints func
 
 # Leaves take up to eight sinks, the kit's fanout limit. Those that clock the
-# input stage and the register file keep two sinks free for the flops of the
-# defect-hold revision, which adds a counter beside each input stage and a
-# field in the register file.
+# input stage registers (s1_*) and the register file keep two sinks free for
+# the flops of the defect-hold revision, which adds a counter beside each input
+# stage and a field in the register file.
 set leaf_size 8
 set spare_leaf_size 6
 set spare_leaf_patterns {
   u_regs.*
-  u_chan_a.u_input.*
-  u_chan_b.u_input.*
   u_chan_a.s1_*
   u_chan_b.s1_*
 }
