@@ -40,7 +40,7 @@ gds: $(BUILD)/final.gds
 # stage is redone after a real edit and never after a mere touch.
 # $(1): input files, $(2): settings that also steer the stage
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
 endef
@@ -237,19 +237,53 @@ clean:
 	rm -rf $(BUILD)
 
 # Checks that run on every landing: the bench with coverage and mutants, the
-# flow through placement with its floorplan check, sign-off's early run on
-# the placed database, and the pin table script on its cases
+# defect-hold revision's bench, the flow through placement with its floorplan
+# check, sign-off's early run on the placed database, and the pin table script
+# on its cases. The goals wait for the layout, which gives the outline's area.
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function early
-ci: function place early pin-table-test
+ci: function eco-bench place early pin-table-test
 
 function:
-	$(SIGNOFF) run signoff/rdc.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run signoff/rdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/reports/check_floorplan.rpt
 	$(SIGNOFF) run signoff/rdc.toml --early $(BUILD)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# Defect-hold revision. Every tracked file is copied as it stands, the
+# revision's patch is applied to the copy, and a design description that
+# points into the copy is written beside it for signoff/rdc_eco.toml.
+ECO_BUILD ?= build/rdc_hold
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCH := eco/defect_hold.patch
+
+.PHONY: eco-source eco-bench eco-function
+eco-source: $(ECO_BUILD)/design.json
+
+$(ECO_STAMPS)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCH) scripts/copy_design.py $(shell git ls-files))
+
+# The copy is a repository of its own, so that git apply never resolves the
+# patch's paths against this checkout when the build folder lies inside it.
+# The base files are staged there, so git diff in the copy shows the revision.
+$(ECO_BUILD)/design.json: $(ECO_STAMPS)/source.sha
+	@echo "Copying the tracked files to $(ECO_SOURCE)"
+	rm -rf $@ $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
+	git -C $(ECO_SOURCE) init -q
+	git -C $(ECO_SOURCE) add --all
+	git -C $(ECO_SOURCE) apply --verbose $(abspath $(ECO_PATCH))
+	python3 scripts/copy_design.py $(ECO_SOURCE) $@
+
+eco-bench: eco-source
+	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_bench
+
+eco-function: eco-source
+	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(SIGNOFF_OUT)/eco_function
 
 # Project checks beyond sign-off: X propagation from power-up in the
 # synthesized netlist, a scan shift through every stitched chain, and the

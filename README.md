@@ -77,11 +77,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants,goals`,
-the flow through detailed placement with its floorplan check
-(`scripts/check_floorplan.tcl`), `signoff run --early` on the placed
-database, and the pin table script on its test cases. Each stage of the flow saves a database under `build/rdc/`, and a
-stage is redone when the content of its inputs changes.
+It runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`,
+the bench of the defect-hold revision (`make eco-bench`), the flow through
+detailed placement with its floorplan check (`scripts/check_floorplan.tcl`),
+`signoff run --early` on the placed database, and the pin table script on its
+test cases. The goals are judged by the whole run, because the outline's area
+comes from the layout. Each stage of the flow saves a database under
+`build/rdc/`, and a stage is redone when the content of its inputs changes.
+
+The defect-hold revision is the base RTL with `eco/defect_hold.patch` applied
+to a copy. `make eco-source` makes the copy in `build/rdc_hold/src`, and
+`make eco-function` runs the function checks of `signoff/rdc_eco.toml` on it
+([eco/README.rst](eco/README.rst)).
 
     make signoff
 
