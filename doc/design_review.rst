@@ -145,7 +145,8 @@ while the specification was written.
      - Each sample carries an adapt inhibit from the input stage, separate from
        the branch-metric defect bit. The revision ORs its hold into that
        inhibit and into ``writeback_allowed`` at the input stage.
-     - ``defects`` in the ECO revision's bench (pending the ECO)
+     - ``defects`` in the defect-hold revision's bench (hold of 15 cycles
+       after 40 defective samples, set read back)
    * - 15
      - After a core reset the selected set is taken as 0. The first sample with
        index 12 saves reset levels over set 0, and a first sample with index 0
@@ -185,3 +186,84 @@ while the specification was written.
      - low
      - The fill writes all 256 words.
      - ``zones`` (every word read after reset)
+
+Defect-hold revision
+--------------------
+
+The requirement for the defect-hold ECO and the plan's section on the
+defect-hold revision were reviewed the same way, by working cases through
+them. The rows continue the numbering above. The fixes are in the revision's
+plan and interface, which the patch in ``eco/`` carries, and the tests are
+runs of the revision's bench (``make eco-function``) unless the row names the
+reference model's checks (``model/gen_cases.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - A 40-cycle defect ends with the sample of cycle *c*, and the hold is 1.
+       Counted from the flag at the pins the sample of c+1 is held, counted
+       at the level update the sample of c+18. The plan gives no cycle, so
+       the models and the bench cannot agree on one.
+     - medium
+     - The hold is counted at the input stage. The samples of cycles c+1 to
+       c+N are held, and the sample of c+N+1 is the first that adapts.
+     - ``defects`` (holds of 0, 1 and 15 after 1 and 40 defective samples,
+       sets with zero counts read back), model checks of the same cases
+   * - 21
+     - A counter started by the falling edge of the defect pin starts a hold
+       in a gap, where the flag means nothing, and a gap between two
+       defective samples ends a hold early.
+     - medium
+     - The counter loads at every valid defective sample in the input stage
+       and counts down in every other cycle, so gap cycles count.
+     - ``defects`` (a gap of 6 cycles with random flags inside a hold of 15),
+       model check of a hold over a gap
+   * - 22
+     - Hold 15, one defective sample, five good ones, three defective ones. A
+       counter that loads only when it is 0 ends the hold 15 cycles after the
+       first defect, so only 6 cycles follow the last one.
+     - medium
+     - Every valid defective sample loads the counter again.
+     - ``defects`` (defect inside a hold on A), model check of the same case
+   * - 23
+     - Hold 15 running, and a ring write of 2 lands four cycles in. A counter
+       compared with the live field ends the hold at once, and the cycle at
+       which a write lands depends on the ring crossing.
+     - medium
+     - The field is read only when a defective sample loads the counter. A
+       write during a hold applies from the next defect, and a write during a
+       defect applies to its hold.
+     - ``defects`` (write whose update edge ends the defect, so that it lands
+       inside the hold; write during a defect; sets read back)
+   * - 24
+     - Channel A is disabled right after a defect with a hold of 15. The gate
+       closes with about 10 cycles left on the counter, which the plan's
+       clear does not name, and the re-enabled channel holds its first
+       samples instead of starting as after a reset.
+     - medium
+     - The channel clear sets the counter to 0.
+     - ``defects`` (A disabled at the update edge that ends a defect, its
+       stream started 8 cycles after the enabling update, set read back)
+   * - 25
+     - Neither reset says what happens to the field and a running hold. A
+       field kept over a core reset holds samples after the first defect
+       while every other setting is at its reset value.
+     - medium
+     - ``rst_n`` sets the field and both counters to 0. ``ring_rst_n`` leaves
+       them, since the register file and the channels run on ``clk``.
+     - ``defects`` (core reset and ring reset 3 cycles after a defect with a
+       hold of 15, ``CTRL`` read after each, sets read back)
+   * - 26
+     - The field shares ``CTRL`` with the enables, so a write of 0x00000F00 to
+       set a hold of 15 disables and clears both channels.
+     - low
+     - No change to the register map of the base. The interface tells you to
+       read ``CTRL`` and write it back with the field changed.
+     - ``ring`` (0x00000F00 written and read back, channels enabled again)
