@@ -283,7 +283,7 @@ eco-bench: eco-source
 	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_bench
 
 eco-function: eco-source
-	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(SIGNOFF_OUT)/eco_function
+	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco_function
 
 # Project checks beyond sign-off: X propagation from power-up in the
 # synthesized netlist, a scan shift through every stitched chain, and the

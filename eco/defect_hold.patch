@@ -108,7 +108,7 @@ index 03a82e4..f1316aa 100644
  At power-up assert both resets together. Call R the first ``clk`` edge at
  which ``rst_n`` is sampled high. The reset synchronizer releases at edge R+1,
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 78416a9..e1e21f0 100644
+index d7c645d..9988038 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -10,6 +10,11 @@ ring node configures both channels from a slow daisy-chained register ring.
@@ -159,7 +159,7 @@ index 78416a9..e1e21f0 100644
  
  The index that a swap loads is the latest valid index below 30 at the start of
  the load. Index changes that arrive during a swap collapse to the latest one:
-@@ -550,16 +555,48 @@ balanced against the flops that launch to them and capture from them.
+@@ -648,15 +653,48 @@ The targets at the slow corner, judged on the routed and extracted database:
  Defect-hold revision
  --------------------
  
@@ -171,8 +171,9 @@ index 78416a9..e1e21f0 100644
 -stage, it covers the samples that arrive during it, which reach the level
 -update 17 cycles later. The base revision already carries the inhibit and
 -paces the save on ``writeback_allowed``, so the revision only drives them from
--the counter. Placement keeps spare room near the input stage and the table
--manager, and the clock tree keeps leaves of at most 6 sinks near
+-the counter. The clock tree keeps free sinks on the leaves of the input
+-stage registers and the register file (see Clock tree), so that
+-the new flops join existing leaves within the kit's fanout limit of 8. The change is a scripted
 +This revision keeps adaptation and table write-back frozen for N cycles after a
 +defect, where N is ``CTRL[11:8]`` (0 to 15, reset value 0). The field is
 +shared by both channels. Each input stage holds a 4-bit down counter,
@@ -215,8 +216,8 @@ index 78416a9..e1e21f0 100644
 +inhibit and paces the save on ``writeback_allowed``, so the revision only
 +drives them from the counter. Placement keeps spare room near the input stage
 +and the table manager, and the clock tree keeps leaves of at most 6 sinks near
- ``rdc_lms``, ``rdc_table_mgr`` and ``rdc_regs``, so that the new flops join
- existing leaves within the kit's fanout limit of 8. The change is a scripted
++``rdc_lms``, ``rdc_table_mgr`` and ``rdc_regs``, so that the new flops join
++existing leaves within the kit's fanout limit of 8. The change is a scripted
  ECO on the routed database.
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index 533ab02..cc29356 100644
@@ -560,10 +561,10 @@ index 565d40d..44e00f7 100644
    // Swap condition
    assign pending = zone_req_valid && (!set_valid || zone_req != cur_set);
 diff --git a/tb/rdc_tb.sv b/tb/rdc_tb.sv
-index d2d76f0..4125b93 100644
+index db37ba4..addda2c 100644
 --- a/tb/rdc_tb.sv
 +++ b/tb/rdc_tb.sv
-@@ -119,6 +119,7 @@ module rdc_tb;
+@@ -120,6 +120,7 @@ module rdc_tb;
    logic [4:0] history [2];
  
    // Case replay
@@ -571,7 +572,7 @@ index d2d76f0..4125b93 100644
    bit replay_on = 1'b0;
    int case_cycles = 0;
    logic [31:0] case_stimulus [CASE_CYCLES_MAX];
-@@ -993,11 +994,18 @@ module rdc_tb;
+@@ -994,11 +995,18 @@ module rdc_tb;
      foreach (models[ch][m]) models[ch][m].kmax = kmax;
    endtask
  
@@ -593,7 +594,7 @@ index d2d76f0..4125b93 100644
    endtask
  
    task automatic run_wait_status(logic [DATA_BITS-1:0] mask, logic [DATA_BITS-1:0] value, string label);
-@@ -1645,6 +1653,271 @@ module rdc_tb;
+@@ -1646,6 +1654,271 @@ module rdc_tb;
      drain("defects");
    endtask
  
@@ -865,7 +866,7 @@ index d2d76f0..4125b93 100644
    // ---------------------------------------------------------------------------
    // clip
  
-@@ -1994,9 +2267,11 @@ module rdc_tb;
+@@ -2047,9 +2320,11 @@ module rdc_tb;
      // Write and read each field
      note("ring: CTRL and STEP fields");
      begin
@@ -880,7 +881,7 @@ index d2d76f0..4125b93 100644
          write_ctrl(written[i]);
          expect_register(ADDR_CTRL, readback[i], "ring, CTRL");
        end
-@@ -2519,10 +2794,11 @@ module rdc_tb;
+@@ -2591,10 +2866,11 @@ module rdc_tb;
        case_words_b[i] = 17'h1FFFF;
      end
      for (int i = 0; i < 4; i++) case_counts[i] = 32'hFFFF_FFFF;
@@ -896,7 +897,7 @@ index d2d76f0..4125b93 100644
  
      case_cycles = 0;
      while (case_cycles < CASE_CYCLES_MAX && case_stimulus[case_cycles][31:30] == 2'b00) case_cycles++;
-@@ -2534,7 +2810,7 @@ module rdc_tb;
+@@ -2606,7 +2882,7 @@ module rdc_tb;
      expected_b = decimal_count(case_counts[1]);
      note($sformatf("case: %0d cycles, %0d and %0d expected words", case_cycles, count_a, count_b));
      if (case_cycles == 0 || count_a == 0 || count_b == 0 || case_counts[0] === 32'hFFFF_FFFF) begin
@@ -905,7 +906,7 @@ index d2d76f0..4125b93 100644
        return;
      end
      if (expected_a != count_a || expected_b != count_b) begin
-@@ -2581,6 +2857,7 @@ module rdc_tb;
+@@ -2653,6 +2929,7 @@ module rdc_tb;
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -913,7 +914,7 @@ index d2d76f0..4125b93 100644
      ring_phase_ns = $urandom_range(1, 39000) / 1000.0;
      for (int ch = 0; ch < 2; ch++) begin
        rdc_channel_model main_model;
-@@ -2640,6 +2917,7 @@ module rdc_tb;
+@@ -2712,6 +2989,7 @@ module rdc_tb;
      wait (test_started);
      if (test_name == "defects") begin
        test_defects();
@@ -992,10 +993,10 @@ index 394c22b..6332acd 100644
        zone_req_valid = 1'b0;
        save_word = 0;
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 298b25f..54169a6 100644
+index c29106b..783ecd6 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -14,4 +14,6 @@ word has left the block by the end of the file. ``workload_a.exp`` and
+@@ -17,7 +17,9 @@ word has left the block by the end of the file. ``workload_a.exp`` and
  ``workload.count`` holds their numbers in decimal on one line, and
  ``workload_levels.hex`` holds the 32 levels and then the 32 counts of channel
  A at the end. Every ``.hex`` and ``.exp`` file can be read with ``$readmemh``
@@ -1003,3 +1004,6 @@ index 298b25f..54169a6 100644
 +and begins with one comment line. The bench's ``case`` run reads them from
 +``tests/cases`` under the working directory, or from the folder that
 +``+cases=DIR`` names.
+ 
+ Pin table
+ ---------
