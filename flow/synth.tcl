@@ -13,9 +13,11 @@ foreach macro $sram_macros {
   read_liberty -lib $sram_dir/lib/${macro}_$sram_corner(slow).lib
 }
 
-# Read the RTL, package first
-set rtl_files [lsort [glob rtl/*.sv]]
-set package rtl/rdc_pkg.sv
+# Read the RTL, package first. A revision's patched copy of the sources is
+# read from RTL_DIR.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set rtl_files [lsort [glob $rtl_dir/*.sv]]
+set package $rtl_dir/rdc_pkg.sv
 set rtl_files [concat [list $package] [lsearch -all -inline -not -exact $rtl_files $package]]
 read_slang {*}$rtl_files --top $design --keep-hierarchy
 hierarchy -check -top $design

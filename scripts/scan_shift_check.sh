@@ -143,14 +143,57 @@ if [[ -n ${SCAN_NETLIST:-} ]]; then
 else
   command -v openroad > /dev/null || fail "openroad is not on PATH"
   [[ -r $chains_db ]] || fail "cannot read $chains_db"
-  netlist=$work_dir/4_1_chains.v
+  netlist=$work_dir/$(basename "$chains_db" .odb).v
   rm -f "$netlist"
-  cat > "$work_dir/write_netlist.tcl" <<EOF
-read_db $chains_db
-write_verilog $netlist
+
+  # Bypass the clock tree's buffers in the written netlist. Icarus runs the
+  # kit's zero-delay models, so a flop behind more buffers than its
+  # neighbour on the chain would take the neighbour's new value.
+  cat > "$work_dir/write_netlist.tcl" <<'EOF'
+read_db $::env(SCAN_CHAINS_DB)
+set block [ord::get_db_block]
+set pending [lmap port {clk ring_clk} {[$block findBTerm $port] getNet}]
+set bypassed 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set again 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_[0-9]+$} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+      set output [[$inst findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr bypassed
+      set again 1
+    }
+  }
+  if {$again} {
+    lappend pending $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+puts "Bypassed $bypassed clock buffers"
+write_verilog $::env(SCAN_NETLIST_OUT)
 EOF
   echo "Writing $netlist from $chains_db"
-  openroad -no_splash -threads 2 -exit "$work_dir/write_netlist.tcl" > "$work_dir/write_netlist.log" 2>&1 ||
+  SCAN_CHAINS_DB=$chains_db SCAN_NETLIST_OUT=$netlist \
+    openroad -no_splash -threads 2 -exit "$work_dir/write_netlist.tcl" > "$work_dir/write_netlist.log" 2>&1 ||
     fail "openroad could not write the netlist, see $work_dir/write_netlist.log"
 fi
 [[ -r $netlist ]] || fail "cannot read $netlist"
