@@ -354,3 +354,80 @@ signoff:
 	$(SIGNOFF) run signoff/rdc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/rdc || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Defect-hold revision, an ECO on the routed base database. The patched
+# sources are made by eco-source in $(ECO_SOURCE), and the base is $(ECO_BASE).
+ECO_BUILD ?= build/rdc_hold
+ECO_SOURCE ?= $(ECO_BUILD)/src
+ECO_BASE ?= $(BUILD)
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_TARGETS := $(addprefix $(ECO_STAMPS)/,synth.sha patch.sha gds.sha check.sha scan_check.sha) \
+  $(addprefix $(ECO_BUILD)/,synth.v final.odb final.gds)
+
+.PHONY: eco-synth eco-hold eco-check
+eco-synth: $(ECO_BUILD)/synth.v
+eco-hold: $(ECO_BUILD)/final.gds
+eco-check: $(ECO_BUILD)/reports/check_eco.rpt $(ECO_BUILD)/reports/scan_check.rpt
+
+$(ECO_TARGETS): STAMPS := $(ECO_STAMPS)
+$(ECO_TARGETS): LOGS := $(ECO_BUILD)/logs
+
+# Synthesis of the patched sources, with the base's settings
+$(ECO_STAMPS)/synth.sha: FORCE
+	@[ -f $(ECO_SOURCE)/rtl/rdc.sv ] || { echo "$(ECO_SOURCE)/rtl holds no sources, run make eco-source first"; exit 1; }
+	$(call stamp,flow/synth.tcl $(SETUP) $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)),ABC_SCRIPT=$(ABC_SCRIPT))
+
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth.sha
+	$(call run,BUILD_DIR=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl $(YOSYS) -c flow/synth.tcl,eco_synth)
+
+# Functional patch, placement, routing and repair on the base's final
+# database
+$(ECO_STAMPS)/patch.sha: $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb FORCE
+	$(call stamp,flow/eco_hold.tcl flow/patch.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc \
+	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb)
+
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/patch.sha
+	$(call run,BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) $(OPENROAD) -no_splash -exit flow/eco_hold.tcl,eco_hold)
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/reports/chains.rpt: $(ECO_BUILD)/final.odb
+
+$(ECO_STAMPS)/gds.sha: $(ECO_BUILD)/final.def FORCE
+	$(call stamp,flow/gds.py $(ECO_BUILD)/final.def)
+
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds.sha
+	$(call run,BUILD_DIR=$(ECO_BUILD) $(KLAYOUT) -zz -r flow/gds.py,eco_gds)
+
+# What sign-off does not hold: the frozen clock tree, macros and grid, the
+# new flops on spare leaf sinks and on the chains, and a scan shift
+$(ECO_STAMPS)/check.sha: $(ECO_BUILD)/final.odb FORCE
+	$(call stamp,scripts/check_eco.tcl $(SETUP) $(ECO_BUILD)/final.odb $(ECO_BASE)/final.odb)
+
+$(ECO_BUILD)/reports/check_eco.rpt: $(ECO_STAMPS)/check.sha
+	BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) $(OPENROAD) -no_splash -exit scripts/check_eco.tcl 2>&1 | tee $@
+
+$(ECO_STAMPS)/scan_check.sha: $(ECO_BUILD)/final.odb FORCE
+	$(call stamp,scripts/scan_shift_check.sh tests/scan/rdc_scan_tb.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/chains.rpt)
+
+$(ECO_BUILD)/reports/scan_check.rpt: $(ECO_STAMPS)/scan_check.sha
+	CHAINS_DB=$(ECO_BUILD)/final.odb CHAIN_LIST=$(ECO_BUILD)/reports/chains.rpt SCAN_DIR=$(ECO_BUILD)/scan \
+	  scripts/scan_shift_check.sh 2>&1 | tee $@
+
+# Each fault of tests/cases/eco_faults.tcl must fail its check
+ECO_FAULTS := clock_buffer_moved:clock_tree leaf_overloaded:new_flop_leaves flop_off_leaf:new_flop_leaves \
+  macro_moved:macros grid_cut:power_grid chain_cut:scan_chains
+
+.PHONY: eco-check-faults
+eco-check-faults: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/faults
+	@failed=""; \
+	for entry in $(ECO_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry##*:}; out=$(ECO_BUILD)/faults/$$fault; \
+	  echo "Fault $$fault, expecting $$check to fail"; \
+	  ECO_FAULT=$$fault ECO_DB_IN=$(ECO_BUILD)/final.odb ECO_DB_OUT=$$out.odb \
+	    $(OPENROAD) -no_splash -exit tests/cases/eco_faults.tcl > $$out.log 2>&1 || { echo "  could not plant it, see $$out.log"; failed="$$failed $$fault"; continue; }; \
+	  ECO_DB=$$out.odb BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) \
+	    $(OPENROAD) -no_splash -exit scripts/check_eco.tcl > $$out.rpt 2>&1 && { echo "  the checks passed"; failed="$$failed $$fault"; continue; }; \
+	  grep "^FAIL $$check " $$out.rpt || { echo "  $$check did not fail, see $$out.rpt"; failed="$$failed $$fault"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Faults not caught:$$failed"; exit 1; fi; \
+	echo "Every fault was caught"

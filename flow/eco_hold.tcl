@@ -1,0 +1,293 @@
+# Ankaa-RDC defect-hold ECO on the routed base
+
+source flow/setup.tcl
+set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/rdc"}]
+set work_dir $build_dir/patch
+file mkdir $build_dir/reports $work_dir
+set start_time [clock seconds]
+
+# Link the revised netlist into a database of its own
+set script $work_dir/netlist.tcl
+set file [open $script w]
+puts $file "read_lef $tech_lef"
+puts $file "read_lef $cell_lef"
+foreach macro $sram_macros {
+  puts $file "read_lef $sram_dir/lef/$macro.lef"
+}
+puts $file "read_verilog $build_dir/synth.v"
+puts $file "link_design $design"
+puts $file "write_db $work_dir/synth.odb"
+close $file
+exec openroad -no_splash -exit $script > $work_dir/netlist.log 2>@1
+
+# Read the base
+read_db $base_dir/final.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set ::clock_tree_built 1
+read_constraints func
+source flow/routed.tcl
+source flow/patch.tcl
+set revised_db [odb::dbDatabase_create]
+odb::read_db $revised_db $work_dir/synth.odb
+set revised_block [[$revised_db getChip] getBlock]
+
+# Model both netlists
+set patch::block $block
+set patch::tie_high $tie_high
+set patch::tie_low $tie_low
+set patch::revised [patch::model $revised_block]
+set patch::base [patch::model $block]
+
+# Match the registers by name. A register that synthesis named after the
+# net of another hierarchy level (u_ring_node.req_addr against req_addr)
+# is matched by that suffix, and the revised registers left over are new.
+set renamed [patch::match_registers]
+set patch::new_registers {}
+dict for {key name} [dict get $patch::revised registers] {
+  if {![dict exists [dict get $patch::base registers] $key]} {
+    lappend patch::new_registers $key
+  }
+}
+puts "[llength $patch::new_registers] new registers, $renamed matched by a hierarchy suffix"
+
+# Simulate both on the same register values
+patch::compile $patch::revised revised
+patch::compile $patch::base base
+patch::signatures
+puts "Simulated [llength [dict get $patch::revised gates]] revised and [llength [dict get $patch::base gates]] base gates"
+
+# List the endpoints that both netlists share. The scan outputs are tied
+# low in the RTL and driven by the chains in the layout, so they are left out.
+set ignored_endpoints {port:scan_out*}
+set keys {}
+set base_endpoints [dict get $patch::base endpoints]
+dict for {key id} [dict get $patch::revised endpoints] {
+  if {[string match reg:* $key] && [lindex [split $key /] 0] in $patch::new_registers} {
+    continue
+  }
+  if {[llength [lmap pattern $ignored_endpoints {expr {[string match $pattern $key] ? 1 : [continue]}}]]} {
+    continue
+  }
+  if {![dict exists $base_endpoints $key]} {
+    error "endpoint $key of the revised netlist is not in the base"
+  }
+  lappend keys $key
+}
+
+# Prove endpoints of a base model against the revised one and return those
+# not proved, with their revised nets
+proc changed_endpoints {keys model} {
+  set revised_endpoints [dict get $::patch::revised endpoints]
+  set base_endpoints [dict get $model endpoints]
+  set pairs [lmap key $keys {list [dict get $revised_endpoints $key] [dict get $base_endpoints $key] 0}]
+  set changed {}
+  foreach key $keys pair $pairs flag [patch::prove $::patch::revised $model $pairs $::work_dir] {
+    if {!$flag} {
+      dict set changed $key [lindex $pair 0]
+    }
+  }
+  return $changed
+}
+set changed [changed_endpoints $keys $patch::base]
+puts "[dict size $changed] of [llength $keys] endpoints changed"
+
+# Move readers of base nets near the new registers to revised nets. What
+# still differs is patched endpoint by endpoint.
+lassign [patch::substitute [dict keys $changed] changed_endpoints] moves left
+set remaining {}
+foreach key $left {
+  dict set remaining $key [dict get $changed $key]
+}
+puts "[llength $moves] nets moved, [dict size $remaining] endpoints left to patch"
+
+# Plan the patch: the revised nets that the moves take, the remaining
+# endpoints and the new registers' inputs
+set patch::index [patch::index $block $patch::base_signature [patch::clock_nets $block {clk ring_clk}]]
+set roots [dict values $remaining]
+foreach edit $patch::edits {
+  foreach id [lindex $edit end] {
+    if {[string index $id 0] eq "r"} {
+      lappend roots [string range $id 1 end]
+    }
+  }
+}
+foreach key $patch::new_registers {
+  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
+  foreach pin {D RESET_B} {
+    set net [[$flop findITerm $pin] getNet]
+    lappend roots [expr {$net eq "NULL" ? "" : [$net getId]}]
+  }
+}
+patch::plan $roots $work_dir
+
+# Build the patch in the base
+set before [snapshot]
+set base_cells [llength [$block getInsts]]
+remove_fillers
+global_route -start_incremental
+set patch::added {}
+set lost [patch::build $remaining]
+patch::spread
+set max_clock_fanout 8
+patch::spread [patch::choose_leaves $max_clock_fanout]
+patch::set_places
+patch::connect_deferred
+patch::connect_leaves
+lassign [patch::sweep $lost] removed touched
+connect_supplies
+
+# Simulate the patched base against the revised netlist once more
+set patch::base [patch::model $block]
+set differ [patch::differing [patch::simulate_base] $keys]
+if {[llength $differ]} {
+  error "[llength $differ] endpoints of the patched base differ from the revised netlist, for example [lrange $differ 0 4]"
+}
+puts "Simulated the patched base: every endpoint agrees with the revised netlist"
+
+# Destroy the wires of nets that lost a pin to a removed cell, so that they
+# are routed again
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Legalize the new cells with every other cell locked
+join_fences
+patch::legalize $before
+check_placement
+
+# Stitch the new flops into the chains and list the chains
+set links [patch::stitch]
+set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
+puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
+
+# Report the patch
+set report $build_dir/reports/eco_patch.rpt
+set file [open $report w]
+puts $file "Defect-hold patch on $base_dir/final.odb\n"
+puts $file "[dict size $changed] changed endpoints, [llength $patch::new_registers] new registers"
+puts $file "\nBase nets whose readers moved to a revised net"
+foreach move $moves {
+  lassign $move m n name edits clones
+  puts $file [format "  %s to %s, %d edits and %d clones" $name [[odb::dbNet_getNet $revised_block $n] getName] $edits $clones]
+}
+puts $file "\nEndpoints patched one by one"
+foreach key [lsort [dict keys $remaining]] {
+  puts $file "  $key"
+}
+set masters {}
+foreach inst $patch::added {
+  dict incr masters [[$inst getMaster] getName]
+}
+puts $file "\n[llength $patch::added] cells added"
+dict for {master count} $masters {
+  puts $file [format "  %5d %s" $count $master]
+}
+puts $file "\n[llength $removed] cells removed"
+foreach name [lsort $removed] {
+  puts $file "  $name"
+}
+puts $file "\nNew flops, their clock leaves and chain places"
+foreach link $links {
+  lassign $link flop previous next distance
+  set leaf [[$block findInst $flop] findITerm CLK]
+  set leaf_net [$leaf getNet]
+  puts $file [format "  %s on %s (%d sinks), after %s (%.1f um), before %s" $flop [$leaf_net getName] \
+    [patch::load_count $leaf_net] $previous $distance $next]
+}
+close $file
+puts "Added [llength $patch::added] cells and removed [llength $removed] from $base_cells, see $report"
+
+# Route the patch
+reroute_changed $before
+patch::route_open_nets
+write_db $build_dir/7_1_patch.odb
+extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
+report_slack "After the patch"
+
+# Repair hold in both modes and setup by sizing, as on the base, with every
+# cell that the repair leaves alone locked during legalization
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+set fences [lift_fences]
+repair_hold 0.03
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+restore_fences $fences
+patch::legalize $before
+check_placement
+reroute_changed $before
+patch::route_open_nets
+write_db $build_dir/7_2_repair.odb
+extract_saved $build_dir/7_2_repair.odb $build_dir/7_2_repair
+report_slack "After the repair"
+set setup_slack [sta::worst_slack -max]
+set hold_slack [hold_slack]
+set report $build_dir/reports/route_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts [format "Timing is not met after the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+}
+
+# Final checks
+set problems {}
+check_placement
+connect_supplies
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+set antenna_nets [check_antennas -report_file $build_dir/reports/antenna.rpt]
+if {$antenna_nets} {
+  lappend problems "$antenna_nets nets break the antenna rules"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+if {$markers} {
+  lappend problems "$markers routing violations in $drc_report"
+}
+set open_nets [open_nets]
+if {[llength $open_nets]} {
+  lappend problems "[llength $open_nets] nets are not routed, for example [lrange $open_nets 0 4]"
+}
+puts "ECO finished with [llength [$block getInsts]] cells, $antenna_nets antenna nets and $markers routing violations"
+report_design_area
+
+# Save the database and extract each corner in a session of its own
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+save_image -width 1600 $build_dir/reports/final.png
+foreach corner $corners scale {1.12 0.88} {
+  set script $build_dir/final_extract_$corner.tcl
+  set file [open $script w]
+  puts $file "read_db $build_dir/final.odb"
+  puts $file "extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules"
+  puts $file "adjust_rc -cc_factor $scale -gndc_factor $scale"
+  puts $file "write_spef $build_dir/final_$corner.spef"
+  close $file
+  exec openroad -no_splash -exit $script > $build_dir/final_extract_$corner.log 2>@1
+}
+
+set file [open $build_dir/reports/final_checks.rpt w]
+puts $file [expr {[llength $problems] ? [join $problems "\n"] : "no problem in the final checks"}]
+close $file
+puts [format "ECO took %.0f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
+if {[llength $open_nets]} {
+  error "routing: [join $problems {; }]"
+}
+foreach problem $problems {
+  puts "Final check: $problem"
+}

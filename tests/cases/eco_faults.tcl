@@ -1,0 +1,93 @@
+# Ankaa-RDC faults for the ECO checks
+
+set fault $::env(ECO_FAULT)
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set row [expr {round(3.78 * $dbu)}]
+
+# Find the new flops, named after the defect-hold registers
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {hold_count|cfg_hold} [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+  }
+}
+if {![llength $new_flops]} {
+  error "no new flop in $::env(ECO_DB_IN)"
+}
+set flop [lindex $new_flops 0]
+set leaf [[$flop findITerm CLK] getNet]
+
+switch -- $fault {
+  clock_buffer_moved {
+    # Move the buffer that drives a new flop's leaf by one row
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    lassign [$buffer getLocation] x y
+    $buffer setLocation $x [expr {$y + $row}]
+    puts "Moved [$buffer getName] up one row"
+  }
+  leaf_overloaded {
+    # Hang four more flops on that leaf
+    set moved 0
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm CLK]
+      if {$moved < 4 && $iterm ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]] && [$iterm getNet] ne $leaf} {
+        $iterm disconnect
+        $iterm connect $leaf
+        incr moved
+      }
+    }
+    puts "Moved $moved flops onto [$leaf getName]"
+  }
+  flop_off_leaf {
+    # Clock a new flop from a net of its own, outside the tree
+    set net [odb::dbNet_create $block fault_clock]
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $net
+    puts "Clocked [$flop getName] from fault_clock"
+  }
+  macro_moved {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + round(0.48 * $dbu)}] $y
+        $inst setPlacementStatus $status
+        puts "Moved [$inst getName] by one site"
+        break
+      }
+    }
+  }
+  grid_cut {
+    # Remove one shape of the supply grid
+    set net [$block findNet VDD]
+    set swire [lindex [$net getSWires] 0]
+    set box [lindex [$swire getWires] 0]
+    odb::dbSBox_destroy $box
+    puts "Removed one VDD shape"
+  }
+  chain_cut {
+    # Take a new flop off its chain, joining its neighbours directly
+    set scan_in [$flop findITerm SCD]
+    set net [$scan_in getNet]
+    set q_net [[$flop findITerm Q] getNet]
+    foreach iterm [$q_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_output* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $scan_in disconnect
+    puts "Took [$flop getName] off its chain"
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+write_db $::env(ECO_DB_OUT)
