@@ -355,12 +355,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Defect-hold revision, an ECO on the routed base database. The patched
-# sources are made by eco-source in $(ECO_SOURCE), and the base is $(ECO_BASE).
-ECO_BUILD ?= build/rdc_hold
-ECO_SOURCE ?= $(ECO_BUILD)/src
+# Defect-hold revision, an ECO on the routed base database $(ECO_BASE), from
+# the patched copy that eco-source makes
 ECO_BASE ?= $(BUILD)
-ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_TARGETS := $(addprefix $(ECO_STAMPS)/,synth.sha patch.sha gds.sha check.sha scan_check.sha) \
   $(addprefix $(ECO_BUILD)/,synth.v final.odb final.gds)
 
@@ -373,8 +370,7 @@ $(ECO_TARGETS): STAMPS := $(ECO_STAMPS)
 $(ECO_TARGETS): LOGS := $(ECO_BUILD)/logs
 
 # Synthesis of the patched sources, with the base's settings
-$(ECO_STAMPS)/synth.sha: FORCE
-	@[ -f $(ECO_SOURCE)/rtl/rdc.sv ] || { echo "$(ECO_SOURCE)/rtl holds no sources, run make eco-source first"; exit 1; }
+$(ECO_STAMPS)/synth.sha: $(ECO_BUILD)/design.json FORCE
 	$(call stamp,flow/synth.tcl $(SETUP) $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)),ABC_SCRIPT=$(ABC_SCRIPT))
 
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth.sha

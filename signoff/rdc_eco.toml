@@ -9,6 +9,12 @@ patience = 4
 
 [vars]
 eco = "build/rdc_hold"
+base = "build/rdc"
+
+[files]
+synth = "$eco/synth.v"
+odb = "$eco/final.odb"
+gds = "$eco/final.gds"
 
 [[mode]]
 name = "func"
@@ -61,3 +67,24 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is released through its own two-flop synchronizer"
+
+# The ECO adds the hold logic and its flops, removes the gates that it leaves
+# without loads, and sizes for timing. Pins, the outline, the clock tree and
+# every register of the base stay where they are.
+[frozen]
+start = "$base/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["cell_*", "u_chan_a.cell_*", "u_chan_b.cell_*", "fanout*", "rebuffer*", "cfg_hold*",
+  "u_chan_a.u_input.hold_count*", "u_chan_b.u_input.hold_count*"]
+reason = "the patch removes the gates that it leaves without loads, timing repair resizes gates and repair buffers in place or beside it, and the new flops join spare sinks of existing leaves"
+
+# New cells with the repair's hold buffers, 309 on the r09 base
+[[goal]]
+figure = "cells_added"
+max = 350
+
+# Moved cells, at most 2% of the placed cells
+[[goal]]
+figure = "cells_moved_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 2.0
