@@ -110,6 +110,16 @@ this table.
      - not routed
      - 41,508 synthesized, 49,022 placed
      - 597,171 synthesized
+   * - :doc:`r14_eco_hold`
+     - r09 database, ECO stage of 336b76a
+     - defect-hold ECO to GDS, trial
+     - -0.199
+     - -1.178
+     - +0.035 fast
+     - 0 after detailed route
+     - 0 router markers
+     - 52,364 placed, 309 added
+     - 792,440
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
