@@ -11,18 +11,31 @@ set ::clock_tree_built 1
 read_constraints func
 source flow/routed.tcl
 
+# Count slew and capacitance violations of the Liberty limits alone. The flow
+# holds slews to a tighter design limit, which sign-off does not judge.
+proc liberty_violations {} {
+  set_max_transition 100 [current_design]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_max_transition 0.8 [current_design]
+  return $count
+}
+
 # Close timing on extracted parasitics. Each round repairs slew, capacitance,
 # setup and hold, then reroutes the nets of every cell that changed or moved.
-# At most four rounds: each reroutes its changes and takes about 20 minutes.
-set eco_rounds 4
+# The rounds are off: with setup repaired at global route, the routed
+# database read -0.127 ns in run r13, and one round took it to -1.275 ns
+# (a path-metric register left driving 161 fF at 1.0 ns of slew after the
+# reroute) in 80 minutes. The stage only extracts, and fix.tcl repairs hold and
+# sizes for setup on that extraction.
+set eco_rounds 1
 set current $build_dir/5_2_route.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_saved $current $build_dir/6_eco
   report_slack "Detailed route, round $round"
   set setup_slack [sta::worst_slack -max]
   set hold_slack [hold_slack]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "Hold for both modes %.3f ns, %d slew and capacitance violations" $hold_slack $electrical]
+  set electrical [liberty_violations]
+  puts [format "Hold for both modes %.3f ns, %d slew and capacitance violations of the Liberty limits" $hold_slack $electrical]
   if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round == $eco_rounds} {
     break
   }
