@@ -340,9 +340,10 @@ $(BUILD)/reports/power_sources.rpt: $(BUILD)/final.def FORCE
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/power_sources.py --check $(BUILD)/final.def signoff/rdc.toml 2>&1 | tee $@
 
-# Everything from a clean checkout to GDS and the hand-off views, then the
-# whole sign-off run and the project's own checks. Each step runs even when
-# an earlier one fails, and the summary lists the failures.
+# Both revisions from a clean checkout: the base to GDS and its hand-off
+# views, its own checks and the whole sign-off run, then the defect-hold ECO
+# on the base's database with its own checks, views and sign-off run. Each step
+# runs even when an earlier one fails, and the summary lists the failures.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS := place xprop scan-check route-check power-check
 .PHONY: signoff
@@ -352,6 +353,14 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(SIGNOFF) run signoff/rdc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/rdc || failed="$$failed signoff"; \
+	for target in eco-hold eco-check eco-power-check; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for target in views route-check; do \
+	  $(MAKE) --no-print-directory $$target BUILD=$(ECO_BUILD) || failed="$$failed $$target-eco"; \
+	done; \
+	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/rdc_eco || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -407,6 +416,12 @@ $(ECO_STAMPS)/scan_check.sha: $(ECO_BUILD)/final.odb FORCE
 $(ECO_BUILD)/reports/scan_check.rpt: $(ECO_STAMPS)/scan_check.sha
 	CHAINS_DB=$(ECO_BUILD)/final.odb CHAIN_LIST=$(ECO_BUILD)/reports/chains.rpt SCAN_DIR=$(ECO_BUILD)/scan \
 	  scripts/scan_shift_check.sh 2>&1 | tee $@
+
+# Feed points of the revision's IR drop run: its grid is the base's
+.PHONY: eco-power-check
+eco-power-check: $(ECO_BUILD)/final.def
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 scripts/power_sources.py --check $(ECO_BUILD)/final.def signoff/rdc_eco.toml 2>&1 | tee $(ECO_BUILD)/reports/power_sources.rpt
 
 # Each fault of tests/cases/eco_faults.tcl must fail its check
 ECO_FAULTS := clock_buffer_moved:clock_tree leaf_overloaded:new_flop_leaves flop_off_leaf:new_flop_leaves \

@@ -88,3 +88,269 @@ max = 350
 figure = "cells_moved_pct"
 value = "100.0 * cells_moved / placed_cells"
 max = 2.0
+
+# Power feed points, written by scripts/power_sources.py
+[power]
+sources.VDD = [
+  ["TopMetal1", 80.16, 100.0],
+  ["TopMetal1", 80.16, 300.0],
+  ["TopMetal1", 80.16, 500.0],
+  ["TopMetal1", 80.16, 700.0],
+  ["TopMetal1", 80.16, 900.0],
+  ["TopMetal1", 80.16, 1100.0],
+  ["TopMetal1", 180.96, 100.0],
+  ["TopMetal1", 180.96, 300.0],
+  ["TopMetal1", 180.96, 500.0],
+  ["TopMetal1", 180.96, 700.0],
+  ["TopMetal1", 180.96, 900.0],
+  ["TopMetal1", 180.96, 1100.0],
+  ["TopMetal1", 281.76, 100.0],
+  ["TopMetal1", 281.76, 300.0],
+  ["TopMetal1", 281.76, 500.0],
+  ["TopMetal1", 281.76, 700.0],
+  ["TopMetal1", 281.76, 900.0],
+  ["TopMetal1", 281.76, 1100.0],
+  ["TopMetal1", 382.56, 100.0],
+  ["TopMetal1", 382.56, 300.0],
+  ["TopMetal1", 382.56, 500.0],
+  ["TopMetal1", 382.56, 700.0],
+  ["TopMetal1", 382.56, 900.0],
+  ["TopMetal1", 382.56, 1100.0],
+  ["TopMetal1", 483.36, 100.0],
+  ["TopMetal1", 483.36, 300.0],
+  ["TopMetal1", 483.36, 500.0],
+  ["TopMetal1", 483.36, 700.0],
+  ["TopMetal1", 483.36, 900.0],
+  ["TopMetal1", 483.36, 1100.0],
+  ["TopMetal1", 584.16, 100.0],
+  ["TopMetal1", 584.16, 300.0],
+  ["TopMetal1", 584.16, 500.0],
+  ["TopMetal1", 584.16, 700.0],
+  ["TopMetal1", 584.16, 900.0],
+  ["TopMetal1", 584.16, 1100.0],
+  ["TopMetal1", 684.96, 100.0],
+  ["TopMetal1", 684.96, 300.0],
+  ["TopMetal1", 684.96, 500.0],
+  ["TopMetal1", 684.96, 700.0],
+  ["TopMetal1", 684.96, 900.0],
+  ["TopMetal1", 684.96, 1100.0],
+  ["TopMetal1", 785.76, 100.0],
+  ["TopMetal1", 785.76, 300.0],
+  ["TopMetal1", 785.76, 500.0],
+  ["TopMetal1", 785.76, 700.0],
+  ["TopMetal1", 785.76, 900.0],
+  ["TopMetal1", 785.76, 1100.0],
+  ["TopMetal1", 886.56, 100.0],
+  ["TopMetal1", 886.56, 300.0],
+  ["TopMetal1", 886.56, 500.0],
+  ["TopMetal1", 886.56, 700.0],
+  ["TopMetal1", 886.56, 900.0],
+  ["TopMetal1", 886.56, 1100.0],
+  ["TopMetal1", 987.36, 100.0],
+  ["TopMetal1", 987.36, 300.0],
+  ["TopMetal1", 987.36, 500.0],
+  ["TopMetal1", 987.36, 700.0],
+  ["TopMetal1", 987.36, 900.0],
+  ["TopMetal1", 987.36, 1100.0],
+  ["TopMetal1", 1088.16, 100.0],
+  ["TopMetal1", 1088.16, 300.0],
+  ["TopMetal1", 1088.16, 500.0],
+  ["TopMetal1", 1088.16, 700.0],
+  ["TopMetal1", 1088.16, 900.0],
+  ["TopMetal1", 1088.16, 1100.0],
+  ["TopMetal1", 1188.96, 100.0],
+  ["TopMetal1", 1188.96, 300.0],
+  ["TopMetal1", 1188.96, 500.0],
+  ["TopMetal1", 1188.96, 700.0],
+  ["TopMetal1", 1188.96, 900.0],
+  ["TopMetal1", 1188.96, 1100.0],
+  ["TopMetal1", 1289.76, 100.0],
+  ["TopMetal1", 1289.76, 300.0],
+  ["TopMetal1", 1289.76, 500.0],
+  ["TopMetal1", 1289.76, 700.0],
+  ["TopMetal1", 1289.76, 900.0],
+  ["TopMetal1", 1289.76, 1100.0],
+  ["TopMetal1", 1390.56, 100.0],
+  ["TopMetal1", 1390.56, 300.0],
+  ["TopMetal1", 1390.56, 500.0],
+  ["TopMetal1", 1390.56, 700.0],
+  ["TopMetal1", 1390.56, 900.0],
+  ["TopMetal1", 1390.56, 1100.0],
+  ["TopMetal1", 1491.36, 100.0],
+  ["TopMetal1", 1491.36, 300.0],
+  ["TopMetal1", 1491.36, 500.0],
+  ["TopMetal1", 1491.36, 700.0],
+  ["TopMetal1", 1491.36, 900.0],
+  ["TopMetal1", 1491.36, 1100.0],
+  ["TopMetal1", 1592.16, 100.0],
+  ["TopMetal1", 1592.16, 300.0],
+  ["TopMetal1", 1592.16, 500.0],
+  ["TopMetal1", 1592.16, 700.0],
+  ["TopMetal1", 1592.16, 900.0],
+  ["TopMetal1", 1592.16, 1100.0],
+  ["TopMetal1", 1692.96, 100.0],
+  ["TopMetal1", 1692.96, 300.0],
+  ["TopMetal1", 1692.96, 500.0],
+  ["TopMetal1", 1692.96, 700.0],
+  ["TopMetal1", 1692.96, 900.0],
+  ["TopMetal1", 1692.96, 1100.0],
+  ["TopMetal1", 1793.76, 100.0],
+  ["TopMetal1", 1793.76, 300.0],
+  ["TopMetal1", 1793.76, 500.0],
+  ["TopMetal1", 1793.76, 700.0],
+  ["TopMetal1", 1793.76, 900.0],
+  ["TopMetal1", 1793.76, 1100.0],
+  ["TopMetal1", 1894.56, 100.0],
+  ["TopMetal1", 1894.56, 300.0],
+  ["TopMetal1", 1894.56, 500.0],
+  ["TopMetal1", 1894.56, 700.0],
+  ["TopMetal1", 1894.56, 900.0],
+  ["TopMetal1", 1894.56, 1100.0],
+  ["TopMetal1", 1995.36, 100.0],
+  ["TopMetal1", 1995.36, 300.0],
+  ["TopMetal1", 1995.36, 500.0],
+  ["TopMetal1", 1995.36, 700.0],
+  ["TopMetal1", 1995.36, 900.0],
+  ["TopMetal1", 1995.36, 1100.0],
+  ["TopMetal1", 2096.16, 100.0],
+  ["TopMetal1", 2096.16, 300.0],
+  ["TopMetal1", 2096.16, 500.0],
+  ["TopMetal1", 2096.16, 700.0],
+  ["TopMetal1", 2096.16, 900.0],
+  ["TopMetal1", 2096.16, 1100.0],
+]
+sources.VSS = [
+  ["TopMetal1", 29.76, 120.0],
+  ["TopMetal1", 29.76, 320.0],
+  ["TopMetal1", 29.76, 520.0],
+  ["TopMetal1", 29.76, 720.0],
+  ["TopMetal1", 29.76, 920.0],
+  ["TopMetal1", 29.76, 1120.0],
+  ["TopMetal1", 130.56, 120.0],
+  ["TopMetal1", 130.56, 320.0],
+  ["TopMetal1", 130.56, 520.0],
+  ["TopMetal1", 130.56, 720.0],
+  ["TopMetal1", 130.56, 920.0],
+  ["TopMetal1", 130.56, 1120.0],
+  ["TopMetal1", 231.36, 120.0],
+  ["TopMetal1", 231.36, 320.0],
+  ["TopMetal1", 231.36, 520.0],
+  ["TopMetal1", 231.36, 720.0],
+  ["TopMetal1", 231.36, 920.0],
+  ["TopMetal1", 231.36, 1120.0],
+  ["TopMetal1", 332.16, 120.0],
+  ["TopMetal1", 332.16, 320.0],
+  ["TopMetal1", 332.16, 520.0],
+  ["TopMetal1", 332.16, 720.0],
+  ["TopMetal1", 332.16, 920.0],
+  ["TopMetal1", 332.16, 1120.0],
+  ["TopMetal1", 432.96, 120.0],
+  ["TopMetal1", 432.96, 320.0],
+  ["TopMetal1", 432.96, 520.0],
+  ["TopMetal1", 432.96, 720.0],
+  ["TopMetal1", 432.96, 920.0],
+  ["TopMetal1", 432.96, 1120.0],
+  ["TopMetal1", 533.76, 120.0],
+  ["TopMetal1", 533.76, 320.0],
+  ["TopMetal1", 533.76, 520.0],
+  ["TopMetal1", 533.76, 720.0],
+  ["TopMetal1", 533.76, 920.0],
+  ["TopMetal1", 533.76, 1120.0],
+  ["TopMetal1", 634.56, 120.0],
+  ["TopMetal1", 634.56, 320.0],
+  ["TopMetal1", 634.56, 520.0],
+  ["TopMetal1", 634.56, 720.0],
+  ["TopMetal1", 634.56, 920.0],
+  ["TopMetal1", 634.56, 1120.0],
+  ["TopMetal1", 735.36, 120.0],
+  ["TopMetal1", 735.36, 320.0],
+  ["TopMetal1", 735.36, 520.0],
+  ["TopMetal1", 735.36, 720.0],
+  ["TopMetal1", 735.36, 920.0],
+  ["TopMetal1", 735.36, 1120.0],
+  ["TopMetal1", 836.16, 120.0],
+  ["TopMetal1", 836.16, 320.0],
+  ["TopMetal1", 836.16, 520.0],
+  ["TopMetal1", 836.16, 720.0],
+  ["TopMetal1", 836.16, 920.0],
+  ["TopMetal1", 836.16, 1120.0],
+  ["TopMetal1", 936.96, 120.0],
+  ["TopMetal1", 936.96, 320.0],
+  ["TopMetal1", 936.96, 520.0],
+  ["TopMetal1", 936.96, 720.0],
+  ["TopMetal1", 936.96, 920.0],
+  ["TopMetal1", 936.96, 1120.0],
+  ["TopMetal1", 1037.76, 120.0],
+  ["TopMetal1", 1037.76, 320.0],
+  ["TopMetal1", 1037.76, 520.0],
+  ["TopMetal1", 1037.76, 720.0],
+  ["TopMetal1", 1037.76, 920.0],
+  ["TopMetal1", 1037.76, 1120.0],
+  ["TopMetal1", 1138.56, 120.0],
+  ["TopMetal1", 1138.56, 320.0],
+  ["TopMetal1", 1138.56, 520.0],
+  ["TopMetal1", 1138.56, 720.0],
+  ["TopMetal1", 1138.56, 920.0],
+  ["TopMetal1", 1138.56, 1120.0],
+  ["TopMetal1", 1239.36, 120.0],
+  ["TopMetal1", 1239.36, 320.0],
+  ["TopMetal1", 1239.36, 520.0],
+  ["TopMetal1", 1239.36, 720.0],
+  ["TopMetal1", 1239.36, 920.0],
+  ["TopMetal1", 1239.36, 1120.0],
+  ["TopMetal1", 1340.16, 120.0],
+  ["TopMetal1", 1340.16, 320.0],
+  ["TopMetal1", 1340.16, 520.0],
+  ["TopMetal1", 1340.16, 720.0],
+  ["TopMetal1", 1340.16, 920.0],
+  ["TopMetal1", 1340.16, 1120.0],
+  ["TopMetal1", 1440.96, 120.0],
+  ["TopMetal1", 1440.96, 320.0],
+  ["TopMetal1", 1440.96, 520.0],
+  ["TopMetal1", 1440.96, 720.0],
+  ["TopMetal1", 1440.96, 920.0],
+  ["TopMetal1", 1440.96, 1120.0],
+  ["TopMetal1", 1541.76, 120.0],
+  ["TopMetal1", 1541.76, 320.0],
+  ["TopMetal1", 1541.76, 520.0],
+  ["TopMetal1", 1541.76, 720.0],
+  ["TopMetal1", 1541.76, 920.0],
+  ["TopMetal1", 1541.76, 1120.0],
+  ["TopMetal1", 1642.56, 120.0],
+  ["TopMetal1", 1642.56, 320.0],
+  ["TopMetal1", 1642.56, 520.0],
+  ["TopMetal1", 1642.56, 720.0],
+  ["TopMetal1", 1642.56, 920.0],
+  ["TopMetal1", 1642.56, 1120.0],
+  ["TopMetal1", 1743.36, 120.0],
+  ["TopMetal1", 1743.36, 320.0],
+  ["TopMetal1", 1743.36, 520.0],
+  ["TopMetal1", 1743.36, 720.0],
+  ["TopMetal1", 1743.36, 920.0],
+  ["TopMetal1", 1743.36, 1120.0],
+  ["TopMetal1", 1844.16, 120.0],
+  ["TopMetal1", 1844.16, 320.0],
+  ["TopMetal1", 1844.16, 520.0],
+  ["TopMetal1", 1844.16, 720.0],
+  ["TopMetal1", 1844.16, 920.0],
+  ["TopMetal1", 1844.16, 1120.0],
+  ["TopMetal1", 1944.96, 120.0],
+  ["TopMetal1", 1944.96, 320.0],
+  ["TopMetal1", 1944.96, 520.0],
+  ["TopMetal1", 1944.96, 720.0],
+  ["TopMetal1", 1944.96, 920.0],
+  ["TopMetal1", 1944.96, 1120.0],
+  ["TopMetal1", 2045.76, 120.0],
+  ["TopMetal1", 2045.76, 320.0],
+  ["TopMetal1", 2045.76, 520.0],
+  ["TopMetal1", 2045.76, 720.0],
+  ["TopMetal1", 2045.76, 920.0],
+  ["TopMetal1", 2045.76, 1120.0],
+  ["TopMetal1", 2146.56, 120.0],
+  ["TopMetal1", 2146.56, 320.0],
+  ["TopMetal1", 2146.56, 520.0],
+  ["TopMetal1", 2146.56, 720.0],
+  ["TopMetal1", 2146.56, 920.0],
+  ["TopMetal1", 2146.56, 1120.0],
+]
+# End of power feed points
