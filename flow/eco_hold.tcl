@@ -22,7 +22,7 @@ exec openroad -no_splash -exit $script > $work_dir/netlist.log 2>@1
 
 # Read the base
 read_db $base_dir/final.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -265,21 +265,13 @@ if {[llength $open_nets]} {
 puts "ECO finished with [llength [$block getInsts]] cells, $antenna_nets antenna nets and $markers routing violations"
 report_design_area
 
-# Save the database and extract each corner in a session of its own
+# Save the database and extract it in a session of its own, as the base's
+# final database is
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 save_image -width 1600 $build_dir/reports/final.png
-foreach corner $corners scale {1.12 0.88} {
-  set script $build_dir/final_extract_$corner.tcl
-  set file [open $script w]
-  puts $file "read_db $build_dir/final.odb"
-  puts $file "extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules"
-  puts $file "adjust_rc -cc_factor $scale -gndc_factor $scale"
-  puts $file "write_spef $build_dir/final_$corner.spef"
-  close $file
-  exec openroad -no_splash -exit $script > $build_dir/final_extract_$corner.log 2>@1
-}
+extract_saved $build_dir/final.odb $build_dir/final
 
 set file [open $build_dir/reports/final_checks.rpt w]
 puts $file [expr {[llength $problems] ? [join $problems "\n"] : "no problem in the final checks"}]
