@@ -211,8 +211,11 @@ write_db $build_dir/7_1_patch.odb
 extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
 report_slack "After the patch"
 
-# Repair hold in both modes and setup by sizing, as on the base, with every
-# cell that the repair leaves alone locked during legalization
+# Repair hold in both modes and setup by sizing, with every cell that the
+# repair leaves alone locked during legalization. The base's last stage no
+# longer sizes for setup, since a reroute moved its worst path by more than
+# sizing gained (runs/r15); after the patch the new paths miss by far more
+# than that (runs/r14: -1.884 ns, -0.199 ns after sizing).
 set before [snapshot]
 remove_fillers
 global_route -start_incremental

@@ -11,59 +11,79 @@ file mkdir $build_dir/reports
 set ::clock_tree_built 1
 read_constraints func
 source flow/routed.tcl
+source flow/patch.tcl
 extract_saved $build_dir/6_2_finish.odb $build_dir/6_3_fix
 report_slack "Before the last repairs"
 
-# Buffer every SRAM output whose net is over its capacitance limit. The
-# resizer would time the new net by wire load models here (EST-0027), so the
-# buffer is an sg13g2_buf_8 placed at the pin.
-set before [snapshot]
-remove_fillers
-global_route -start_incremental
+# Repair only what misses on the extracted parasitics: SRAM outputs over
+# their load limit and hold below zero. Setup is not sized here. Sizing for
+# setup followed by a reroute made the routed database worse twice: from
+# -0.143 to -0.244 ns in run r09, and from -0.127 to -0.385 ns in run r15,
+# where 8 resized cells, 11 pin swaps and 13 hold buffers had 548 nets
+# rerouted and the detailed router's passes over the whole block moved the
+# worst path to an unrepaired one. With nothing to repair, the routed
+# database is kept as it is and no net is rerouted.
 set report $build_dir/reports/fix_capacitance.rpt
 report_check_types -max_capacitance -violators > $report
 set file [open $report]
 set violators [regexp -all -inline -line {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $file]]
 close $file
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set buffered 0
+set sram_pins {}
 foreach {line pin} $violators {
   set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} {
-    continue
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm getIoType] eq "OUTPUT"} {
+    lappend sram_pins $iterm
   }
-  set net [$iterm getNet]
-  set name fix_buffer$buffered
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach load [$net getITerms] {
-    if {$load ne $iterm} {
-      $load disconnect
-      $load connect $output
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  set box [$iterm getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * round($row_height * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  incr buffered
 }
-puts "Buffered $buffered SRAM outputs over their capacitance limit"
-connect_supplies
+set hold_before [hold_slack]
+puts [format "Before the last repairs: %d SRAM outputs over their load limit, hold %.3f ns" \
+  [llength $sram_pins] $hold_before]
 
-# Repair hold in both modes and setup by sizing only, on the extracted
-# parasitics. Hold buffers sit next to their loads, so their short nets are
-# timed well enough without global routes.
-set fences [lift_fences]
-repair_hold 0.03
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-restore_fences $fences
-detailed_placement
-check_placement
-reroute_changed $before
-write_db $build_dir/6_3_fix.odb
-extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
+if {[llength $sram_pins] || $hold_before < 0} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  # Buffer every SRAM output whose net is over its capacitance limit. The
+  # resizer would time the new net by wire load models here (EST-0027), so
+  # the buffer is an sg13g2_buf_8 placed at the pin.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set buffered 0
+  foreach iterm $sram_pins {
+    set net [$iterm getNet]
+    set name fix_buffer$buffered
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * round($row_height * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  puts "Buffered $buffered SRAM outputs over their capacitance limit"
+  connect_supplies
+
+  # Hold buffers sit next to their loads, so their short nets are timed well
+  # enough without global routes. Only new cells move in legalization.
+  if {$hold_before < 0} {
+    set fences [lift_fences]
+    repair_hold 0.03
+    restore_fences $fences
+  }
+  patch::legalize $before
+  check_placement
+  reroute_changed $before
+  write_db $build_dir/6_3_fix.odb
+  extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
+} else {
+  puts "Nothing to repair: the routed database is kept as it is"
+}
 report_slack "After the last repairs"
 set setup_slack [sta::worst_slack -max]
 
