@@ -15,14 +15,12 @@ source flow/patch.tcl
 extract_saved $build_dir/6_2_finish.odb $build_dir/6_3_fix
 report_slack "Before the last repairs"
 
-# Repair only what misses on the extracted parasitics: SRAM outputs over
-# their load limit and hold below zero. Setup is not sized here. Sizing for
-# setup followed by a reroute made the routed database worse twice: from
-# -0.143 to -0.244 ns in run r09, and from -0.127 to -0.385 ns in run r15,
-# where 8 resized cells, 11 pin swaps and 13 hold buffers had 548 nets
-# rerouted and the detailed router's passes over the whole block moved the
-# worst path to an unrepaired one. With nothing to repair, the routed
-# database is kept as it is and no net is rerouted.
+# Repair what misses on the extracted parasitics: SRAM outputs over their
+# load limit, hold below zero, then setup by sizing cells where they stand.
+# Sizing that let legalization move neighbours, with hold buffers to a
+# margin, made the routed database worse twice: from -0.143 to -0.244 ns in
+# run r09, and from -0.127 to -0.385 ns in run r15, where 548 nets were
+# rerouted and the worst path moved to an unrepaired one.
 set report $build_dir/reports/fix_capacitance.rpt
 report_check_types -max_capacitance -violators > $report
 set file [open $report]
@@ -82,7 +80,56 @@ if {[llength $sram_pins] || $hold_before < 0} {
   write_db $build_dir/6_3_fix.odb
   extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
 } else {
-  puts "Nothing to repair: the routed database is kept as it is"
+  puts "No SRAM load or hold to repair"
+}
+
+# Size up cells on failing setup paths, with every other cell locked. A
+# resized cell that legalization moves by more than 10 um goes back to its
+# master and is left alone by the next pass, so that only the resized cells'
+# nets are rerouted.
+if {[sta::worst_slack -max] < 0} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set untouchable {}
+  for {set pass 1} {$pass <= 4 && [sta::worst_slack -max] < 0.05} {incr pass} {
+    set state [snapshot]
+    repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -skip_size_down -skip_vt_swap
+    set resized {}
+    dict for {name now} [snapshot] {
+      if {[lindex [dict get $state $name] 0] ne [lindex $now 0]} {
+        lappend resized $name
+      }
+    }
+    patch::legalize $state
+    set reverted 0
+    foreach name $resized {
+      set inst [$block findInst $name]
+      lassign [dict get $state $name] master location
+      lassign [$inst getLocation] x y
+      if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > 10 * $dbu} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation {*}$location
+        $inst setDoNotTouch 1
+        lappend untouchable $inst
+        incr reverted
+      }
+    }
+    patch::legalize $state
+    check_placement
+    puts [format "Setup pass %d: %d cells resized, %d moved more than 10 um and were reverted, WNS %.3f ns" \
+      $pass [llength $resized] $reverted [sta::worst_slack -max]]
+    if {[llength $resized] == $reverted} {
+      break
+    }
+  }
+  foreach inst $untouchable {
+    $inst setDoNotTouch 0
+  }
+  reroute_changed $before
+  write_db $build_dir/6_3_fix.odb
+  extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
 }
 report_slack "After the last repairs"
 set setup_slack [sta::worst_slack -max]
