@@ -148,6 +148,70 @@ if {[llength $differ]} {
 }
 puts "Simulated the patched base: every endpoint agrees with the revised netlist"
 
+# Split the loads of every driver that the moves left over the fanout limit.
+# The nearest loads stay on the driver, the rest go to buffers at their
+# centroids, at most the limit each.
+proc split_fanouts {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set added {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$driver eq "" || $count <= $limit} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    set ranked [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+    }]]
+    set buffers 1
+    while {($count - $limit + $buffers + $limit - 1) / $limit > $buffers} {
+      incr buffers
+    }
+    set moved [lrange $ranked end-[expr {$count - $limit + $buffers - 1}] end]
+    for {set first 0} {$first < [llength $moved]} {incr first $limit} {
+      set group [lrange $moved $first [expr {$first + $limit - 1}]]
+      set name eco_fanout[llength $added]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      set xs {}
+      set ys {}
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+    }
+    puts "Split [llength $moved] of $count loads of [$net getName] onto buffers"
+  }
+  return $added
+}
+set fanout_buffers [split_fanouts $max_clock_fanout]
+lappend patch::added {*}$fanout_buffers
+connect_supplies
+
 # Destroy the wires of nets that lost a pin to a removed cell, so that they
 # are routed again
 foreach name $touched {
@@ -212,7 +276,9 @@ extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
 report_slack "After the patch"
 
 # Repair hold in both modes and setup by sizing, with every cell that the
-# repair leaves alone locked during legalization. The base's last stage no
+# repair leaves alone locked during legalization. The base's flops are held
+# while sizing, because the frozen placement allows no flop of the base to
+# move. Hold repair must see them free, or it finds no loads to buffer. The base's last stage no
 # longer sizes for setup, since a reroute moved its worst path by more than
 # sizing gained (runs/r15); after the patch the new paths miss by far more
 # than that (runs/r14: -1.884 ns, -0.199 ns after sizing).
@@ -221,7 +287,21 @@ remove_fillers
 global_route -start_incremental
 set fences [lift_fences]
 repair_hold 0.03
+set new_cells {}
+foreach inst $patch::added {
+  dict set new_cells [$inst getName] 1
+}
+set held_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_flops $inst
+  }
+}
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+foreach inst $held_flops {
+  $inst setDoNotTouch 0
+}
 restore_fences $fences
 patch::legalize $before
 check_placement
