@@ -187,8 +187,9 @@ registers and the register file keep free sinks for the defect-hold revision.
 
 The insertion delay and the skew miss the plan's targets: the tree balances
 the gated trellis branches against the free ones, and with leaves of 8 sinks
-it has one level more than r09's. The clock power of r15 is in the sign-off
-section below.
+it has one level more than r09's. The clock tree draws 19.0 of
+73.0 mW in the sign-off power run (r09: 21.3 of 74.4 mW), above the
+plan's 15 mW.
 
 Ring node
 ---------
@@ -207,3 +208,81 @@ same flow on two machines from empty build folders, with 4 threads up to the
 clock tree and 8 for routing, and printed the same figures at every stage
 through extraction of the routed database. The databases of r13 were lost
 with its machine, so they were not compared file by file.
+
+Sign-off
+--------
+
+``signoff run signoff/rdc.toml -j 6 --record`` on the final database, with
+the setup row of ``signoff/pending`` at -0.047 ns:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 191 s
+         fail setup/func/slow_1p08V_125C: -0.046931 ns (at least 0), u_chan_a.pm[145]$_DFF_PN0_/Q
+              to u_chan_a.pm[40]$_DFF_PN0_/D; 6 of 11451 endpoints miss, by 0.1589 ns in all
+   PASS  drc          3 of 3 items passed, 1674 s
+   SIGNOFF OPEN rdc (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r09
+     - r15
+   * - setup WNS, func, slow / typical / fast (ns)
+     - -0.244 / +1.888 / +2.738
+     - -0.047 / +2.284 / +2.934
+   * - hold WNS, func, slow / typical / fast (ns)
+     - +0.136 / +0.070 / +0.034
+     - +0.053 / +0.026 / +0.020
+   * - setup WNS, shift, slow (ns)
+     - +0.956
+     - +1.904
+   * - failing setup endpoints
+     - 1
+     - 6
+   * - SRAM pins over a limit
+     - 1, at 64.02 fF
+     - 0, worst load 6.7 fF
+   * - power, clock tree (mW)
+     - 74.4, 21.3
+     - 73.0, 19.0
+   * - IR drop, worst rail
+     - 0.081%
+     - 0.106%
+   * - clock latency, skew at slow (ns)
+     - 2.70, 0.62
+     - 2.88, 0.61
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - placed cells, cell area (um2)
+     - 52,082, 789,124
+     - 52,882, 805,202
+
+The worst IR drop rose from 0.081% to 0.106% of the supply, at a clock buffer
+of ``u_chan_a``. Its cause was not looked into, since both lie far under the
+3% limit.
+
+The own checks passed on the final database: ``make place``, ``xprop``,
+``scan-check``, ``route-check`` (no global-route overflow, 0 router markers
+at SRAM pins), ``power-check`` and ``views`` with ``scripts/check_liberty.py``
+on each corner. ``signoff run signoff/rdc.toml -j 6 --release`` on the same database
+applies the release bars, so the open setup item fails there, and the record
+check compares the run with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL rdc (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+What failed or was not checked
+------------------------------
+
+- Setup misses by 0.047 ns at 6 endpoints and stays in ``signoff/pending``.
+- The clock tree misses its insertion, skew and power targets (above).
+- ``make signoff`` was not run as one command. Its steps were run one by one
+  in the same build: ``make gds`` from an empty folder, the last stage again
+  after its change, then ``views``, the own checks and the sign-off run.
+- Buffering of the placement fan-out trees on the routed database was not
+  tried.

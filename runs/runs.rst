@@ -120,10 +120,21 @@ this table.
      - 0 router markers
      - 52,364 placed, 309 added
      - 792,440
+   * - :doc:`r15_closure`
+     - 3f90492 (r13 at ece9ec1 to the last stage)
+     - full sign-off, both modes
+     - -0.047
+     - -0.159 (6 endpoints)
+     - +0.020 fast, both modes
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 41,670 synthesized, 52,882 placed
+     - 805,202
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
 parasitic estimates are compared with extraction on the r09 database in
 :doc:`r12_rc_correlation`. ``runs/signoff.csv`` is written by
-``signoff run signoff/rdc.toml --record`` (run r09), and the sign-off's record
-check compares later runs with it.
+``signoff run signoff/rdc.toml --record`` and
+``signoff run signoff/rdc_eco.toml --record`` (runs r15 and r16), and the
+sign-off's record check compares later runs with it.
