@@ -130,6 +130,16 @@ this table.
      - 0 markers, LVS clean
      - 41,670 synthesized, 52,882 placed
      - 805,202
+   * - :doc:`r16_eco_hold`
+     - r15 database, ECO stage of 7bf105e
+     - defect-hold ECO, full sign-off, both modes
+     - -0.061
+     - -0.254 (9 endpoints)
+     - +0.030 fast, both modes
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 41,549 synthesized, 53,213 placed, 431 added
+     - 808,722
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's

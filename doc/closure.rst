@@ -1,0 +1,167 @@
+Closure
+=======
+
+Ankaa-RDC is closed flat in one block of 2182.08 by 1220.94 um at 7.04 ns.
+The two channels stand side by side, channel A in the west half and channel B
+in the east, each with its four survivor banks and two level tables in the
+north and its logic below them. This page gives the final figures of both
+revisions as the installed ``signoff`` command measured them, and what stays
+open. The base was built by ``make gds`` from an empty build folder, and the
+defect-hold revision by the ECO stage (``flow/eco_hold.tcl``, which ``make
+eco-hold`` runs) on the base's final database.
+
+Results
+-------
+
+The base's figures come from run r15 (flow of commit 3f90492) and the
+revision's from run r16 (ECO stage of commit 7bf105e). Both runs end SIGNOFF
+OPEN, on the items listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - base, run r15
+     - defect hold, run r16
+   * - setup, func, slow / typical / fast
+     - slack >= 0 at 7.04 ns
+     - -0.047 / +2.284 / +2.934 ns, 6 endpoints miss
+     - -0.061 / +2.284 / +2.934 ns, 9 endpoints miss
+   * - hold, func, slow / typical / fast
+     - slack >= 0
+     - +0.053 / +0.026 / +0.020 ns
+     - +0.074 / +0.039 / +0.030 ns
+   * - setup, shift, slow / typical / fast
+     - slack >= 0 at 50 ns
+     - +1.904 / +4.015 / +5.202 ns
+     - +1.756 / +3.922 / +5.139 ns
+   * - hold, shift, slow / typical / fast
+     - slack >= 0
+     - +0.053 / +0.026 / +0.020 ns
+     - +0.074 / +0.039 / +0.030 ns
+   * - ring clock
+     - 40 ns
+     - met in both modes
+     - met in both modes
+   * - DRC, LVS
+     - clean
+     - 0 markers of 862 rules, LVS clean
+     - 0 markers, LVS clean
+   * - antennas, router violations
+     - none
+     - none, 0
+     - none, 0
+   * - static IR drop
+     - 3% per rail
+     - 0.106% at the SoC feed points
+     - 0.106%
+   * - power, typical, workload
+     -  
+     - 73.0 mW (19.0 in the clock tree)
+     - 73.1 mW (19.0)
+   * - slew, capacitance, fanout
+     - Liberty limits
+     - none over; worst SRAM load 6.691 fF
+     - none over
+   * - clock latency and skew at slow, port skew, slew at typical
+     - port skew 0.5 ns, slew 150 ps
+     - 2.88 ns, 0.61 ns, 0.18 ns, 130 ps
+     - 2.89 ns, 0.63 ns, 0.17 ns, 130 ps
+   * - throughput
+     - 284 Mb/s
+     - 284.09 Mb/s (bench ``workload``)
+     - 284.09 Mb/s
+   * - adaptation latency
+     - at most 20 cycles
+     - 18 cycles (bench ``latency``)
+     - 18 cycles
+   * - line and branch coverage
+     - 90%
+     - 99.5%, 98.8%
+     - 99.5%, 98.8%
+   * - mutants caught, all and control
+     - 85%, 70%
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - outline
+     - about 1.8:1, long edge south
+     - core 2162.88 x 1205.82 um (1.794)
+     - the base's (frozen)
+   * - size
+     - about 32,000 cells
+     - 41,670 synthesized, 52,882 placed
+     - 41,549 synthesized, 53,213 placed
+   * - cell area after routing
+     -  
+     - 805,202 um2, 56.1% of the core
+     - 808,722 um2, 56.2%
+   * - ECO cells moved, added
+     - at most 2% moved; goal of 350 added
+     -  
+     - 12 moved (0.023%), 431 added
+   * - frozen pins, outline, placement, clock tree
+     - unchanged
+     -  
+     - unchanged
+   * - equivalence to the RTL (equiv, rtl)
+     - proved
+     - pass
+     - pass
+   * - global-route overflow between SRAMs, markers at SRAM pins
+     - none
+     - 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes
+     - the same
+   * - scan shift, four-state reset check
+     - pass
+     - all 12 chains shift; no control output unknown
+     - all 12 chains shift
+
+
+Flow
+----
+
+Every stage times with wire RC fitted to the extraction of a routed build
+(:doc:`plan`, Parasitics). Placement is timing driven with ideal clocks.
+Setup is repaired after the clock tree and again on the global routes with a
+margin of 0.15 ns, so that detailed routing starts with timing nearly met,
+and the routed database is extracted at both corners. The last stage
+repairs what still misses there. SRAM loads over the limit get a buffer, hold
+below zero gets hold buffers, and setup is sized in place on the extracted
+parasitics, with every other cell locked. A resized cell that legalization
+would move by more than 10 um is put back, so that only the resized cells'
+nets are rerouted. Sizing that let legalization move cells freely, and hold
+buffers added to a margin, made the routed database worse twice (runs r09
+and r15).
+
+The defect-hold revision is patched into the base's routed database. The
+revised netlist is compared with the base on simulated register values,
+readers of base nets are moved to revised nets where that removes changed
+endpoints, and the rest of the changed logic is copied gate by gate. The new
+cells are placed beside the cells they connect to, the 12 new flops hang on
+spare sinks of existing clock leaves and join the nearest scan chain, and
+only the changed nets are rerouted. A driver that the moves leave over the
+fanout limit of 8 has its farthest loads split onto buffers. Hold and then
+setup are repaired on the extracted parasitics, with the base's flops held
+while sizing, because the frozen placement lets none of them move.
+
+Open items
+----------
+
+You should treat both revisions as not signed off until these are closed.
+
+- Setup of the base misses by 0.047 ns at 6 endpoints (TNS -0.159 ns), from
+  the path-metric registers of ``u_chan_a`` through placement fan-out buffers
+  into the add-compare-select and the best-state search. Sizing in place
+  took it from -0.127 ns; buffering those trees on the routed database was
+  not tried.
+- Setup of the defect-hold revision misses by 0.061 ns at 9 endpoints, from
+  the new hold counter to the table manager's save word.
+- The ECO adds 431 cells against its goal of 350, because 18 endpoints are
+  copied gate by gate on this base.
+- The clock tree misses the plan's insertion (2.88 against 2.5 ns), skew
+  (0.61 against 0.5 ns) and power (19.0 against 15 mW) targets.
+- The Liberty views carry no power data, and the capture cycle of scan is not
+  timed at speed.
+- ``make signoff`` has not been run as one command from a clean checkout;
+  its steps were run one by one on an empty build.

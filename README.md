@@ -9,67 +9,71 @@ best-state search, a register exchange for tentative decisions, an LMS update
 of the levels, survivor memory with traceback, and level tables for 30 layer
 and zone sets. A daisy-chained register ring on its own 25 MHz clock
 configures it. The block is implemented flat in IHP SG13G2 at 142 MHz
-(7.04 ns), with 12 SRAMs.
+(7.04 ns), with 12 SRAMs, in an outline of 2182.08 x 1220.94 um.
 
-![Routed layout, run r09](runs/r09_route.png)
+The block is delivered in two revisions with the same ports, pins, outline,
+macros, clock tree and power grid. The base revision is this checkout's RTL.
+The defect-hold revision freezes adaptation and table write-back for 0 to 15
+cycles after a defect, set by `CTRL[11:8]`, and is made by a patch in `eco/`
+and an ECO on the base's routed database.
+
+![Routed layout of the base revision, run r15](runs/r15_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst). The runs are recorded in
+in [doc/interface.rst](doc/interface.rst), the review of the plan is
+[doc/design_review.rst](doc/design_review.rst), integration notes for the SoC
+are in [doc/integration.rst](doc/integration.rst), and the closure note is
+[doc/closure.rst](doc/closure.rst). The runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-**The design is not signed off.** The whole sign-off run on the routed
-layout of the frozen RTL (run r09) passed 26 checks, DRC and LVS among them.
-Setup misses by 0.244 ns at one endpoint, and one SRAM output drives
-64.02 fF against its 64 fF limit. Both stand in `signoff/pending`.
+## Status of release 1.0
 
-## RTL freeze
-
-The RTL is frozen at commit c3cb358. Its last change, one magnitude register
-per pattern in `rdc_bmu`, was called for by signoff's rtl check ("34 of 5606
-registers' next states differ from the RTL: u_chan_a.u_bmu.mag[1][0] ...",
-run r05), in which synthesis and the RTL reader named the unpacked array
-differently. Later RTL changes need a reason from a report, a review or a
-failing test.
-
-The outline that 52% starting utilization and about 1.8:1 give for this
-RTL (run r08):
-
-| | width (um) | height (um) | area (um2) |
-|---|---|---|---|
-| die | 2182.08 | 1220.94 | 2,664,189 |
-| core | 2162.88 | 1205.82 | 2,608,044 |
-
-The core's aspect ratio is 1.794, with the long edge south. The floorplan
-takes the core's width from the synthesized area, so the outline follows the
-RTL and holds while it stays frozen.
+**Neither revision is signed off.** The installed `signoff` command passes
+every check of the base revision but one: setup at the slow corner misses by
+0.047 ns at 6 of 11,451 endpoints (run r15). The defect-hold revision misses
+setup by 0.061 ns at 9 endpoints and its own goal on the cells that the ECO
+adds (431 against 350), and passes the rest, the frozen layout and the
+equivalence to its RTL among them (run r16). The misses stand in
+`signoff/pending` with their best figures and causes, after the attempts
+recorded in
+[runs/r15_closure.rst](runs/r15_closure.rst) and
+[runs/r16_eco_hold.rst](runs/r16_eco_hold.rst).
 
 ## Targets and results
 
-| target | required | measured | run, commit |
+The figures are those of `signoff run signoff/rdc.toml -j 6 --record` on the
+base's final database of run r15 (flow of commit 3f90492, RTL frozen at
+c3cb358 with the per-unit clear of d4e2be5), and of
+`signoff run signoff/rdc_eco.toml -D eco=build/rdc_hold -D base=build/rdc -j 6 --record`
+on the revision of run r16 (ECO stage of commit 7bf105e), with the project's
+own checks on the same databases. Both verdicts are SIGNOFF OPEN, and both
+`--release` runs fail on the open items.
+
+| target | required | base, run r15 | defect hold, run r16 |
 |---|---|---|---|
-| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | -0.244 / +1.888 / +2.738 ns | r09 sign-off, c3cb358 RTL, c7dc6e0 flow |
-| hold, func, slow / typical / fast | slack >= 0 | +0.136 / +0.070 / +0.034 ns | r09 sign-off |
-| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +0.956 / +3.489 / +4.920 ns | r09 sign-off |
-| hold, shift, slow / typical / fast | slack >= 0 | +0.136 / +0.070 / +0.034 ns | r09 sign-off |
-| ring clock | 40 ns | met in both modes | r09 sign-off |
-| DRC, LVS | clean | 0 markers of 862 rules; LVS clean | r09 sign-off |
-| static IR drop | 3% per rail | 0.081% VDD, 0.080% VSS at the SoC feed points | r09 sign-off |
-| power, typical, workload | | 74.4 mW (21.3 in the clock tree) | r09 sign-off |
-| slew, capacitance, fanout | Liberty limits | 1 SRAM output over, A_DOUT[13] of a table at 64.02 fF against 64 | r09 sign-off |
-| antennas | none | none | r09 sign-off |
-| clock skew, latency, slew, clk | | 0.62 ns, 2.70 ns at slow, 135 ps at typical (limit 150) | r09 sign-off |
-| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload` at 7.04 ns) | r09 sign-off |
-| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | r09 sign-off |
-| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | r09 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r09 sign-off |
-| starting utilization | 52% | 52.0% (scripts/check_floorplan.tcl) | r08 |
-| outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | r08 |
-| size | about 32,000 cells | 41,953 synthesized, 52,082 placed with tree and repair buffers | r09 sign-off |
-| area after routing | | 789,124 um2 of cells, 55.5% of the core | r09 sign-off |
-| global-route overflow between SRAMs | none | 0 in all 17 channels and 12 rings around the SRAMs (scripts/check_route.tcl) | r09 |
-| pin access at SRAM pins | no violation | 0 router markers on 3,368 SRAM pin shapes (scripts/check_route.tcl) | r09 |
-| scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown after reset | r08 |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | -0.047 / +2.284 / +2.934 ns, 6 endpoints miss | -0.061 / +2.284 / +2.934 ns, 9 endpoints miss |
+| hold, func, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.074 / +0.039 / +0.030 ns |
+| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +1.904 / +4.015 / +5.202 ns | +1.756 / +3.922 / +5.139 ns |
+| hold, shift, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.074 / +0.039 / +0.030 ns |
+| ring clock | 40 ns | met in both modes | met in both modes |
+| DRC, LVS | clean | 0 markers of 862 rules, LVS clean | 0 markers, LVS clean |
+| antennas, router violations | none | none, 0 | none, 0 |
+| static IR drop | 3% per rail | 0.106% at the SoC feed points | 0.106% |
+| power, typical, workload |  | 73.0 mW (19.0 in the clock tree) | 73.1 mW (19.0) |
+| slew, capacitance, fanout | Liberty limits | none over; worst SRAM load 6.691 fF | none over |
+| clock latency and skew at slow, port skew, slew at typical | port skew 0.5 ns, slew 150 ps | 2.88 ns, 0.61 ns, 0.18 ns, 130 ps | 2.89 ns, 0.63 ns, 0.17 ns, 130 ps |
+| throughput | 284 Mb/s | 284.09 Mb/s (bench `workload`) | 284.09 Mb/s |
+| adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | 18 cycles |
+| line and branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% |
+| mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | the base's (frozen) |
+| size | about 32,000 cells | 41,670 synthesized, 52,882 placed | 41,549 synthesized, 53,213 placed |
+| cell area after routing |  | 805,202 um2, 56.1% of the core | 808,722 um2, 56.2% |
+| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 12 moved (0.023%), 431 added |
+| frozen pins, outline, placement, clock tree | unchanged |  | unchanged |
+| equivalence to the RTL (equiv, rtl) | proved | pass | pass |
+| global-route overflow between SRAMs, markers at SRAM pins | none | 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes | the same |
+| scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown | all 12 chains shift |
 
 ## Building and testing
 
@@ -92,12 +96,18 @@ to a copy. `make eco-source` makes the copy in `build/rdc_hold/src`, and
 
     make signoff
 
-rebuilds everything from a clean checkout: synthesis, floorplan, pins,
-macros, scan flops, power grid, placement, scan chains, clock tree, routing,
-the timing ECO rounds on the routed database (`flow/eco.tcl`), the GDS and
-the hand-off views. It then runs the project's own checks and the whole
-`signoff run signoff/rdc.toml`, and lists every step that failed. It takes
-about three hours on 8 threads and runs outside CI.
+rebuilds both revisions from a clean checkout. For the base it runs
+synthesis, floorplan, pins, macros, scan flops, power grid, placement, scan
+chains, clock tree, global and detailed routing, the extraction of the routed
+database (`flow/eco.tcl`), the last repairs (`flow/fix.tcl`), the GDS and the
+hand-off views, then the project's own checks and the whole
+`signoff run signoff/rdc.toml`. For the defect-hold revision it runs the
+ECO on the base's final database (`make eco-hold`), its own checks
+(`make eco-check`, `make eco-power-check`), its views and route check, and
+`signoff run signoff/rdc_eco.toml`. It lists every step that failed. The
+base takes about three hours to GDS on 8 threads for routing and 4 for the
+other stages, the ECO about half an hour, and each sign-off run about 35
+minutes on 6 cores, so it runs outside CI.
 
 | own check | what it measures | command |
 |---|---|---|
@@ -108,6 +118,7 @@ about three hours on 8 threads and runs outside CI.
 | `scripts/power_sources.py --check` | the IR run's feed points against the routed TopMetal1 straps | `make power-check` |
 | `scripts/check_liberty.py` | every port of each Liberty view but the clocks has its timing arcs, the test inputs setup and hold | `make views` |
 | `scripts/pin_table.py` | every signal pin of the routed DEF on exactly one die edge, written as the pin order table | `make pin-table`, and `make pin-table-test` on its own cases |
+| `scripts/check_eco.tcl` | the revision against the base: clock tree cells and places, the new flops on existing leaves within the fanout of 8, macros, supply shapes, every flop on a scan chain | `make eco-check`, and `make eco-check-faults` on the planted faults of `tests/cases/eco_faults.tcl` |
 
 The SDC sets no clock-path slew limit, so there is no own check of it. The
 adaptation latency is a goal of the sign-off run.
@@ -136,29 +147,56 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 ## Open items
 
-- The two misses of run r09 in `signoff/pending`: setup -0.244 ns at the
-  table manager's write data, behind an `sg13g2_o21ai_1` driving 95 fF, and
-  one SRAM output at 64.02 fF against 64 (runs/r09).
-- The ECO rounds do not converge on setup: each repair reads about
-  +0.05 ns and the next extraction -0.25 to -0.34 ns, because the buffers
-  it adds are timed by placement estimates, and sizing on extracted
-  parasitics moved the last miss from -0.143 to -0.244 ns in two passes
-  (runs/r07 to r09).
-- `flow/route.tcl` keeps its own copy of the antenna repair procedure that
-  `flow/routed.tcl` now holds.
-- The channel's clear and the unit clock-gate enables are decoded from the
-  control state and reach thousands of flops through a fan-out tree, and the
-  clock gates' clock pins sit 1.3 ns ahead of the flops'. This held the worst
-  paths in most rounds (-0.963 ns in round 1, runs/r08).
-- `make signoff` has been run in pieces in one build (stages whose inputs
-  had not changed were reused, runs/r08), not yet from a clean checkout.
-- The ring node and register file are placed near the core centre, not against
-  the west edge beside their pins, because the placer could not hold a third
-  fence for the shared logic.
-- The cell count is 1.31 times the planned 32,000, with the area on plan (see
-  runs/r01).
-- Synthesis and placement repeat byte for byte between runs of one commit
-  (runs/r11). The stages after placement have not been checked for this.
-- Five mutants survive in run r10 (13, 15 and 21 of all modules, 98 and
-  102 of the control logic). runs/r10 gives the reason why each is invisible
-  at the ports in a zero-delay simulation.
+Closed in this release:
+
+- The outline is the locked one (die 2182.08 x 1220.94 um), and utilization
+  is measured, 51.9% at the start (runs/r15).
+- The flow times with wire RC fitted to extraction (runs/r12), places timing
+  driven and repairs setup at global route, so the routed database reads
+  within 0.04 ns of the global-route estimate on the worst path (runs/r15).
+- The channel clear is registered once per unit and each trellis gate takes
+  its enable from its own register; no control-state or enable path is among
+  the misses (runs/r15).
+- Every SRAM pin stays under half of its load and slew limits from detailed
+  routing on (worst 14% and 18% at its entry, runs/r15).
+- The ring node is placed against the west edge by its pins.
+- Synthesis and placement repeat byte for byte (runs/r11), and the stages
+  after placement printed the same figures in runs r13 and r15; two runs of
+  the last stage wrote the same database byte for byte.
+- The defect-hold ECO is a scripted stage on the routed base that moves 12
+  cells (0.023%), keeps the clock tree, macros, grid and pins, puts the new
+  flops on spare leaf sinks and on the chains, and is proved equivalent to
+  the patched RTL (runs/r16).
+- Both revisions have their hand-off views from `make views`, the pin order
+  and the notes in doc/integration.rst and doc/closure.rst.
+
+Open:
+
+- Setup of the base misses by 0.047 ns at 6 endpoints (TNS -0.159 ns) at the
+  slow corner, between path-metric registers of `u_chan_a` and the
+  add-compare-select and best-state search, through placement fan-out
+  buffers. The attempts and their figures are in runs/r15, and buffering of
+  those trees on the routed database was not tried (`signoff/pending`).
+- Setup of the defect-hold revision misses by 0.061 at 9 endpoints, on the patch's paths from the new
+  hold counter to the table manager's save word, ns, the base's miss
+  which read -1.348 ns after the patch and were repaired by sizing
+  (runs/r16, `signoff/pending`).
+- The ECO adds 431 cells against its goal of 350 and the plan's estimate
+  of about 100 gates and 12 flops, because 18 endpoints are patched gate by
+  gate on this base (runs/r16, `signoff/pending`).
+- The clock tree misses the plan's targets: insertion of `clk` 2.88 ns
+  against 2.5, skew 0.61 ns against 0.5, and 19.0 mW against 15 (runs/r15).
+  Hold buffers fell from 571 to 419, and port skew passes at 0.18 ns.
+- `make signoff` has not been run as one command from a clean checkout. Its
+  steps were run one by one on an empty build (runs/r15, r16), and the
+  revision's ECO and checks were started with the scripts' own commands on
+  the same inputs.
+- The Liberty views carry no power data, and a capture cycle (`scan_en` low,
+  `test_mode` high) is not timed at speed.
+- The cell count is 1.30 times the planned 32,000, with the area on plan
+  (runs/r01).
+- The rtl check rests 2 of 18,723 compare points (`u_ring_node.req_cmd[2]`
+  and `[3]`) on 20,000 random cycles rather than a proof.
+- Five mutants survive in both revisions (13, 15 and 21 of all modules, 98 or
+  99 and 102 or 103 of the control logic). runs/r10 gives the reason why each
+  is invisible at the ports in a zero-delay simulation.
