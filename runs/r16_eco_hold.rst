@@ -140,4 +140,7 @@ What failed or was not run
   inputs were the same files.
 - The four-state reset check (``make xprop``) was not run on the revision's
   netlist.
-- RELEASE_LINE
+- ``signoff run signoff/rdc_eco.toml -D eco=build/rdc_hold -D base=build/rdc
+  -j 12 --release`` applies the release bars, so both open items fail there:
+  ``SIGNOFF FAIL rdc_eco (not signed off): 29 passed; failed: slack, goals``,
+  with the record check at 18 of 18 items.
