@@ -605,14 +605,17 @@ with ideal clocks. After global routing, setup is repaired to a margin of
 0.15 ns on the guides' parasitics, which read above extraction on average
 (1.23 in the median) but up to 15% low on long nets before Metal5 was
 corrected, so that detailed routing starts with timing nearly met. The
-routed database is then extracted, and the last stage repairs only what
-misses there: an SRAM output over its load limit gets a buffer, and hold
-below zero gets hold buffers, with every other cell locked. Setup is not
-sized on the routed database, because each reroute moves the worst path by
-more than sizing gains (run r15: -0.127 ns routed, -0.385 ns after 8 resized
-cells and 13 hold buffers were rerouted). The ECO rounds of ``flow/eco.tcl``,
-which repaired on the placement estimate to a margin of 0.3 ns and then sized
-on extracted parasitics, are off for the same reason.
+routed database is then extracted, and the last stage repairs what misses
+there: an SRAM output over its load limit gets a buffer, hold below zero gets
+hold buffers, and setup is sized with every other cell locked. A resized cell
+that legalization would move by more than 10 um goes back to its master, so
+that only the resized cells' nets are rerouted. Sizing that let legalization
+move neighbours made the routed database worse, because the reroute moved the
+worst path by more than sizing gained (run r15: -0.127 ns routed, -0.385 ns
+after 548 nets were rerouted, against -0.047 ns with the cells held in place).
+The ECO rounds of ``flow/eco.tcl``, which repaired on the placement estimate
+to a margin of 0.3 ns and then sized on extracted parasitics, are off for the
+same reason.
 
 Clock tree
 ----------

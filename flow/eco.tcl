@@ -25,8 +25,8 @@ proc liberty_violations {} {
 # The rounds are off: with setup repaired at global route, the routed
 # database read -0.127 ns in run r13, and one round took it to -1.275 ns
 # (a path-metric register left driving 161 fF at 1.0 ns of slew after the
-# reroute) in 80 minutes. The stage only extracts, and fix.tcl repairs the
-# SRAM loads and hold on that extraction where they miss.
+# reroute) in 80 minutes. The stage only extracts, and fix.tcl repairs on
+# that extraction.
 set eco_rounds 1
 set current $build_dir/5_2_route.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
