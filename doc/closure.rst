@@ -106,8 +106,8 @@ OPEN, on the items listed below.
      - unchanged
    * - equivalence to the RTL (equiv, rtl)
      - proved
-     - pass
-     - pass
+     - pass, 2 of 18,723 rtl points by 20,000 random cycles
+     - pass, 2 of 18,759 the same
    * - global-route overflow between SRAMs, markers at SRAM pins
      - none
      - 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes

@@ -71,7 +71,7 @@ own checks on the same databases. Both verdicts are SIGNOFF OPEN, and both
 | cell area after routing |  | 805,202 um2, 56.1% of the core | 808,722 um2, 56.2% |
 | ECO cells moved, added | at most 2% moved; goal of 350 added |  | 12 moved (0.023%), 431 added |
 | frozen pins, outline, placement, clock tree | unchanged |  | unchanged |
-| equivalence to the RTL (equiv, rtl) | proved | pass | pass |
+| equivalence to the RTL (equiv, rtl) | proved | pass, 2 of 18,723 rtl points by 20,000 random cycles | pass, 2 of 18,759 the same |
 | global-route overflow between SRAMs, markers at SRAM pins | none | 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes | the same |
 | scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown | all 12 chains shift |
 
