@@ -160,6 +160,7 @@ Closed in this release:
 - Every SRAM pin stays under half of its load and slew limits from detailed
   routing on (worst 14% and 18% at its entry, runs/r15).
 - The ring node is placed against the west edge by its pins.
+- `flow/route.tcl` uses the antenna repair procedure of `flow/routed.tcl`.
 - Synthesis and placement repeat byte for byte (runs/r11), and the stages
   after placement printed the same figures in runs r13 and r15; two runs of
   the last stage wrote the same database byte for byte.
@@ -177,9 +178,9 @@ Open:
   add-compare-select and best-state search, through placement fan-out
   buffers. The attempts and their figures are in runs/r15, and buffering of
   those trees on the routed database was not tried (`signoff/pending`).
-- Setup of the defect-hold revision misses by 0.061 at 9 endpoints, on the patch's paths from the new
-  hold counter to the table manager's save word, ns, the base's miss
-  which read -1.348 ns after the patch and were repaired by sizing
+- Setup of the defect-hold revision misses by 0.061 ns at 9 endpoints, on
+  the patch's paths from the new hold counter to the table manager's save
+  word, which read -1.348 ns after the patch and were repaired by sizing
   (runs/r16, `signoff/pending`).
 - The ECO adds 431 cells against its goal of 350 and the plan's estimate
   of about 100 gates and 12 flops, because 18 endpoints are patched gate by
