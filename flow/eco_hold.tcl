@@ -278,10 +278,9 @@ report_slack "After the patch"
 # Repair hold in both modes and setup by sizing, with every cell that the
 # repair leaves alone locked during legalization. The base's flops are held
 # while sizing, because the frozen placement allows no flop of the base to
-# move. Hold repair must see them free, or it finds no loads to buffer. The base's last stage no
-# longer sizes for setup, since a reroute moved its worst path by more than
-# sizing gained (runs/r15); after the patch the new paths miss by far more
-# than that (runs/r14: -1.884 ns, -0.199 ns after sizing).
+# move. Hold repair must see them free, or it finds no loads to buffer. After
+# the patch the new paths miss by far more than the base's last stage repairs
+# (runs/r14: -1.884 ns), so this first repair lets resized cells move.
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
@@ -310,6 +309,31 @@ patch::route_open_nets
 write_db $build_dir/7_2_repair.odb
 extract_saved $build_dir/7_2_repair.odb $build_dir/7_2_repair
 report_slack "After the repair"
+
+# Size the cells of what still misses where they stand, on the extracted
+# repair, as the base's last stage does (patch::size_in_place), with the
+# base's flops held again
+if {[sta::worst_slack -max] < 0} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set held_flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_flops $inst
+    }
+  }
+  patch::size_in_place 4 0.1
+  foreach inst $held_flops {
+    $inst setDoNotTouch 0
+  }
+  reroute_changed $before
+  patch::route_open_nets
+  write_db $build_dir/7_3_size.odb
+  extract_saved $build_dir/7_3_size.odb $build_dir/7_3_size
+  report_slack "After sizing in place"
+}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [hold_slack]
 set report $build_dir/reports/route_timing.rpt

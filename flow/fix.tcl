@@ -83,50 +83,163 @@ if {[llength $sram_pins] || $hold_before < 0} {
   puts "No SRAM load or hold to repair"
 }
 
-# Size up cells on failing setup paths, with every other cell locked. A
-# resized cell that legalization moves by more than 10 um goes back to its
-# master and is left alone by the next pass, so that only the resized cells'
-# nets are rerouted.
+# Size up cells on failing setup paths where they stand (patch::size_in_place)
 if {[sta::worst_slack -max] < 0} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
-  set untouchable {}
-  for {set pass 1} {$pass <= 4 && [sta::worst_slack -max] < 0.05} {incr pass} {
-    set state [snapshot]
-    repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning -skip_size_down -skip_vt_swap
-    set resized {}
-    dict for {name now} [snapshot] {
-      if {[lindex [dict get $state $name] 0] ne [lindex $now 0]} {
-        lappend resized $name
+  patch::size_in_place 4 0.1
+  reroute_changed $before
+  write_db $build_dir/6_3_fix.odb
+  extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
+}
+
+# Useful skew for the captures that sizing leaves short. The path-metric
+# registers of the add-compare-select capture their own results a cycle on,
+# and after sizing the worst of them had their clock 0.07 to 0.11 ns earlier
+# than the registers that launch into them (runs/r15), while the paths that
+# they launch had 0.24 ns and more to spare. A buffer ahead of such a
+# register's leaf buffer delays every sink of that leaf alike. A leaf is
+# delayed only while each of its sinks keeps the margin on the paths that it
+# launches (setup) and on its own data, scan and enable pins (hold, in both
+# modes), and at most $chain buffers deep.
+proc delay_capture_leaves {margin chain master_name} {
+  global site_width dbu
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added {}
+  set index 0
+  for {set round 1} {$round <= $chain} {incr round} {
+    sta::with_output_to_variable report {
+      report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max 0.05
+    }
+    set leaves {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/D)\s} $report] {
+      if {[get_property [get_pins $pin] slack_max] >= $margin} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells [file dirname $pin]]]
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      dict set leaves [[$clock getNet] getName] 1
+    }
+    set candidates {}
+    foreach name [dict keys $leaves] {
+      set net [$block findNet $name]
+      set driver NULL
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          lappend sinks [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set pins {}
+      set launch 1e9
+      foreach sink $sinks {
+        set cell [get_cells [$sink getName]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+          set launch [expr {min($launch, [get_property $pin slack_max])}]
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[get_full_name [get_nets -of_objects $pin]] ne [$net getName]} {
+            lappend pins $pin
+          }
+        }
+      }
+      lappend candidates [list $net $driver $sinks $pins $launch]
+    }
+    # Hold on the sinks' inputs in both modes, read in one pass each
+    set hold_func {}
+    set hold_shift {}
+    foreach candidate $candidates {
+      set pins [lindex $candidate 3]
+      lappend hold_func [tcl::mathfunc::min 1e9 {*}[lmap pin $pins {get_property $pin slack_min}]]
+    }
+    with_shift_mode {
+      foreach candidate $candidates {
+        set pins [lindex $candidate 3]
+        lappend hold_shift [tcl::mathfunc::min 1e9 {*}[lmap pin $pins {get_property $pin slack_min}]]
       }
     }
-    patch::legalize $state
-    set reverted 0
-    foreach name $resized {
-      set inst [$block findInst $name]
-      lassign [dict get $state $name] master location
-      lassign [$inst getLocation] x y
-      if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > 10 * $dbu} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setLocation {*}$location
-        $inst setDoNotTouch 1
-        lappend untouchable $inst
-        incr reverted
+    set inserted {}
+    foreach candidate $candidates func $hold_func shift $hold_shift {
+      lassign $candidate net driver sinks pins launch
+      # One buffer of this kind delays a leaf by about 0.11 ns at the slow
+      # corner: a leaf with less than that to spare is left as it is.
+      set step 0.1
+      if {$launch - $step < $margin || min($func, $shift) - $step < $margin} {
+        puts [format "Leaf %s not delayed: launch %.3f, hold %.3f and %.3f ns" [$net getName] $launch $func $shift]
+        continue
       }
+      set input [$driver findITerm A]
+      set parent [$input getNet]
+      set name skew_delay_$index
+      incr index
+      set buffer [odb::dbInst_create $block $master $name]
+      set between [odb::dbNet_create $block ${name}_net]
+      $between setSigType CLOCK
+      $input disconnect
+      $input connect $between
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $between
+      lassign [$driver getLocation] x y
+      $buffer setLocation [expr {max(0, $x - 4 * round($site_width * $dbu))}] $y
+      $buffer setPlacementStatus PLACED
+      lappend added $name
+      lappend inserted [list $buffer $between $input $parent $sinks $pins [$net getName]]
     }
-    patch::legalize $state
-    check_placement
-    puts [format "Setup pass %d: %d cells resized, %d moved more than 10 um and were reverted, WNS %.3f ns" \
-      $pass [llength $resized] $reverted [sta::worst_slack -max]]
-    if {[llength $resized] == $reverted} {
+    # Take a buffer out again where a sink's margin is gone once it is timed
+    set kept 0
+    foreach entry $inserted {
+      lassign $entry buffer between input parent sinks pins leaf
+      set launch 1e9
+      foreach sink $sinks {
+        foreach pin [get_pins -of_objects [get_cells [$sink getName]] -filter "direction == output"] {
+          set launch [expr {min($launch, [get_property $pin slack_max])}]
+        }
+      }
+      set func [tcl::mathfunc::min 1e9 {*}[lmap pin $pins {get_property $pin slack_min}]]
+      set shift [with_shift_mode {tcl::mathfunc::min 1e9 {*}[lmap pin $pins {get_property $pin slack_min}]}]
+      set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - \
+        [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+      if {$launch < $margin || min($func, $shift) < $margin} {
+        set added [lsearch -all -inline -not -exact $added [$buffer getName]]
+        $input disconnect
+        $input connect $parent
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $between
+        puts [format "Leaf %s: delay taken out again (launch %.3f, hold %.3f and %.3f ns)" $leaf $launch $func $shift]
+        continue
+      }
+      incr kept
+      puts [format "Leaf %s delayed %.3f ns by %s (round %d): %d sinks, launch %.3f, hold %.3f and %.3f ns" \
+        $leaf $delay [$buffer getName] $round [llength $sinks] $launch $func $shift]
+    }
+    if {!$kept} {
       break
     }
   }
-  foreach inst $untouchable {
-    $inst setDoNotTouch 0
-  }
+  return $added
+}
+
+if {[sta::worst_slack -max] < 0} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set delays [delay_capture_leaves 0.05 2 sg13g2_buf_1]
+  connect_supplies
+  set fences [lift_fences]
+  patch::legalize $before
+  restore_fences $fences
+  check_placement
+  report_slack "After [llength $delays] useful-skew buffers, before rerouting"
   reroute_changed $before
   write_db $build_dir/6_3_fix.odb
   extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix

@@ -1819,6 +1819,53 @@ proc patch::legalize {before} {
   }
 }
 
+# Size up cells on failing setup paths, with every other cell locked, for at
+# most $passes passes of repair_timing with the given setup margin. A resized
+# cell that legalization moves by more than 10 um goes back to its master and
+# is left alone by the next passes, so that only the resized cells' nets need
+# new routes. Sizing that let legalization move neighbours made the routed
+# database worse twice (runs/r15). Global routing must be incremental.
+proc patch::size_in_place {passes margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set untouchable {}
+  for {set pass 1} {$pass <= $passes && [sta::worst_slack -max] < 0.05} {incr pass} {
+    set state [::snapshot]
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning -skip_size_down -skip_vt_swap
+    set resized {}
+    dict for {name now} [::snapshot] {
+      if {[lindex [dict get $state $name] 0] ne [lindex $now 0]} {
+        lappend resized $name
+      }
+    }
+    patch::legalize $state
+    set reverted 0
+    foreach name $resized {
+      set inst [$block findInst $name]
+      lassign [dict get $state $name] master location
+      lassign [$inst getLocation] x y
+      if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > 10 * $dbu} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation {*}$location
+        $inst setDoNotTouch 1
+        lappend untouchable $inst
+        incr reverted
+      }
+    }
+    patch::legalize $state
+    check_placement
+    puts [format "Setup pass %d: %d cells resized, %d moved more than 10 um and were reverted, WNS %.3f ns" \
+      $pass [llength $resized] $reverted [sta::worst_slack -max]]
+    if {[llength $resized] == $reverted} {
+      break
+    }
+  }
+  foreach inst $untouchable {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Route nets that the incremental route left without a wire. They are taken
 # only as new nets, so their pins move to a new net that gets the old name.
 proc patch::route_open_nets {} {
