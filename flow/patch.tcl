@@ -449,9 +449,10 @@ proc patch::differing {endpoint_signatures keys} {
 # the new registers are 0. Gates after the moved readers that feed changed
 # endpoints alone are rewired, and those that also feed unchanged ones are
 # cloned, so no unchanged endpoint sees the move. A move is kept when the
-# proof finds fewer changed endpoints. Returns the moves and the endpoints
-# that still differ, and leaves the base model edited.
-proc patch::substitute {changed prover {trials 600}} {
+# proof finds fewer changed endpoints. A move takes at most $max_clones
+# clones. Returns the moves and the endpoints that still differ, and leaves
+# the base model edited.
+proc patch::substitute {changed prover {trials 600} {max_clones 40}} {
   variable base
   variable batches
   variable revised
@@ -598,7 +599,7 @@ proc patch::substitute {changed prover {trials 600}} {
           lappend trial_edits [list swap $key [dict get $new_version $id]]
         }
       }
-      if {![llength $trial_edits] || $clones > 40} {
+      if {![llength $trial_edits] || $clones > $max_clones} {
         continue
       }
 
