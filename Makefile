@@ -353,7 +353,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	$(SIGNOFF) run signoff/rdc.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/rdc || failed="$$failed signoff"; \
-	for target in eco-hold eco-check eco-power-check; do \
+	for target in eco-hold eco-check eco-power-check eco-xprop; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for target in views route-check; do \
@@ -416,6 +416,18 @@ $(ECO_STAMPS)/scan_check.sha: $(ECO_BUILD)/final.odb FORCE
 $(ECO_BUILD)/reports/scan_check.rpt: $(ECO_STAMPS)/scan_check.sha
 	CHAINS_DB=$(ECO_BUILD)/final.odb CHAIN_LIST=$(ECO_BUILD)/reports/chains.rpt SCAN_DIR=$(ECO_BUILD)/scan \
 	  scripts/scan_shift_check.sh 2>&1 | tee $@
+
+# X propagation from power-up in the revision's synthesized netlist, with the
+# base's bench
+$(ECO_STAMPS)/xprop.sha: $(ECO_BUILD)/synth.v FORCE
+	$(call stamp,scripts/xprop_check.sh tests/xprop/rdc_xprop_tb.v $(ECO_BUILD)/synth.v)
+
+$(ECO_BUILD)/reports/xprop.rpt: $(ECO_STAMPS)/xprop.sha
+	@mkdir -p $(ECO_BUILD)/reports
+	BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth.v XPROP_DIR=$(ECO_BUILD)/xprop scripts/xprop_check.sh 2>&1 | tee $@
+
+.PHONY: eco-xprop
+eco-xprop: $(ECO_BUILD)/reports/xprop.rpt
 
 # Feed points of the revision's IR drop run: its grid is the base's
 .PHONY: eco-power-check
