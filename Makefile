@@ -307,7 +307,13 @@ $(BUILD)/reports/scan_check.rpt: $(STAMPS)/scan_check.sha
 	@mkdir -p $(BUILD)/reports
 	scripts/scan_shift_check.sh 2>&1 | tee $@
 
-$(STAMPS)/route_check.sha: $(BUILD)/final.odb FORCE
+# Like the views, the route check takes the final database as it stands and
+# never starts the back end, so that make route-check BUILD=$(ECO_BUILD) checks
+# the revision. With the database as a prerequisite, that command merged the
+# base's rule for final.odb into the revision's and began the base flow in
+# the revision's folder.
+$(STAMPS)/route_check.sha: FORCE
+	@[ -f $(BUILD)/final.odb ] || { echo "$(BUILD)/final.odb is missing, build the routed database first"; exit 1; }
 	$(call stamp,scripts/check_route.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/final.odb)
 
 $(BUILD)/reports/check_route.rpt: $(STAMPS)/route_check.sha
