@@ -132,7 +132,11 @@ parasitics, with every other cell locked. A resized cell that legalization
 would move by more than 10 um is put back, so that only the resized cells'
 nets are rerouted. Sizing that let legalization move cells freely, and hold
 buffers added to a margin, made the routed database worse twice (runs r09
-and r15).
+and r15). What sizing leaves is closed by useful skew: where a register
+captures a failing path and the paths that its leaf's registers launch have
+time to spare, an ``sg13g2_buf_1`` ahead of the leaf buffer delays the
+whole leaf by about 0.1 ns, at most twice, and only while every sink keeps
+0.05 ns of setup on what it launches and of hold in both modes.
 
 The defect-hold revision is patched into the base's routed database. The
 revised netlist is compared with the base on simulated register values,
@@ -143,7 +147,10 @@ spare sinks of existing clock leaves and join the nearest scan chain, and
 only the changed nets are rerouted. A driver that the moves leave over the
 fanout limit of 8 has its farthest loads split onto buffers. Hold and then
 setup are repaired on the extracted parasitics, with the base's flops held
-while sizing, because the frozen placement lets none of them move.
+while sizing, because the frozen placement lets none of them move. What
+still misses is then sized in place on the extracted repair, as in the
+base's last stage. The clock tree is frozen, so the revision takes no
+useful skew of its own.
 
 Open items
 ----------

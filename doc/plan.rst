@@ -613,6 +613,19 @@ that only the resized cells' nets are rerouted. Sizing that let legalization
 move neighbours made the routed database worse, because the reroute moved the
 worst path by more than sizing gained (run r15: -0.127 ns routed, -0.385 ns
 after 548 nets were rerouted, against -0.047 ns with the cells held in place).
+
+What sizing leaves is closed by useful skew. The path-metric registers of
+the add-compare-select capture their own results a cycle later, and after
+sizing the worst of them were clocked 0.07 to 0.11 ns earlier than the
+registers that launch into them, while the paths that they launch had 0.24 ns
+or more to spare. The last stage therefore delays the leaf of a register that
+captures a failing path by an ``sg13g2_buf_1`` ahead of the leaf buffer
+(``skew_delay_*``, about 0.1 ns at the slow corner), at most two deep. It
+does so only while every sink of that leaf keeps 0.05 ns on the paths that it
+launches and on hold at its data, scan and enable pins in both modes. A
+buffer whose leaf loses that margin once it is timed is taken out again.
+In run r17, 8 buffers on 5 leaves of ``u_chan_a``'s trellis clock took
+setup from -0.047 to +0.012 ns, with 14 nets rerouted.
 The ECO rounds of ``flow/eco.tcl``, which repaired on the placement estimate
 to a margin of 0.3 ns and then sized on extracted parasitics, are off for the
 same reason.
@@ -626,7 +639,9 @@ up to eight sinks (the kit's fanout limit). The leaves that clock the input
 stage registers (``s1_*``) of each channel and the register file keep at
 least eight free sinks each for the defect-hold revision, so only there a
 leaf holds at most six. Each SRAM is hung on a copy of the leaf buffer nearest to its clock
-pins, so that it is clocked with the registers that talk to it. The trellis,
+pins, so that it is clocked with the registers that talk to it. After
+routing, the last stage may delay a few leaves by a buffer ahead of their leaf
+buffer (see Parasitics). The trellis,
 exchange and channel clock gates sit in the tree like buffers, and the tree
 builder balances the gated branches against the free ones.
 
