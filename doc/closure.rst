@@ -6,40 +6,41 @@ The two channels stand side by side, channel A in the west half and channel B
 in the east, each with its four survivor banks and two level tables in the
 north and its logic below them. This page gives the final figures of both
 revisions as the installed ``signoff`` command measured them, and what stays
-open. The base was built by ``make gds`` from an empty build folder, and the
-defect-hold revision by the ECO stage (``flow/eco_hold.tcl``, which ``make
-eco-hold`` runs) on the base's final database.
+open. Both were built by ``make signoff`` from a fresh clone: the base by
+the flow, and the defect-hold revision by the ECO stage
+(``flow/eco_hold.tcl``, which ``make eco-hold`` runs) on the base's final
+database.
 
 Results
 -------
 
-The base's figures come from run r15 (flow of commit 3f90492) and the
-revision's from run r16 (ECO stage of commit 7bf105e). Both runs end SIGNOFF
-OPEN, on the items listed below.
+The figures of both revisions come from run r17, ``make signoff`` in a fresh
+clone with an empty build folder (last stage and ECO stage of commit
+afe3d2c), and its recorded sign-off runs on the same databases.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - required
-     - base, run r15
-     - defect hold, run r16
+     - base, run r17
+     - defect hold, run r17
    * - setup, func, slow / typical / fast
      - slack >= 0 at 7.04 ns
-     - -0.047 / +2.284 / +2.934 ns, 6 endpoints miss
-     - -0.061 / +2.284 / +2.934 ns, 9 endpoints miss
+     - +0.012 / +2.284 / +2.934 ns
+     - +0.018 / +2.282 / +2.932 ns
    * - hold, func, slow / typical / fast
      - slack >= 0
      - +0.053 / +0.026 / +0.020 ns
-     - +0.074 / +0.039 / +0.030 ns
+     - +0.078 / +0.042 / +0.030 ns
    * - setup, shift, slow / typical / fast
      - slack >= 0 at 50 ns
      - +1.904 / +4.015 / +5.202 ns
-     - +1.756 / +3.922 / +5.139 ns
+     - +1.762 / +3.926 / +5.141 ns
    * - hold, shift, slow / typical / fast
      - slack >= 0
      - +0.053 / +0.026 / +0.020 ns
-     - +0.074 / +0.039 / +0.030 ns
+     - +0.078 / +0.042 / +0.030 ns
    * - ring clock
      - 40 ns
      - met in both modes
@@ -47,7 +48,7 @@ OPEN, on the items listed below.
    * - DRC, LVS
      - clean
      - 0 markers of 862 rules, LVS clean
-     - 0 markers, LVS clean
+     - 0 markers of 862 rules, LVS clean
    * - antennas, router violations
      - none
      - none, 0
@@ -90,16 +91,16 @@ OPEN, on the items listed below.
      - the base's (frozen)
    * - size
      - about 32,000 cells
-     - 41,670 synthesized, 52,882 placed
-     - 41,549 synthesized, 53,213 placed
+     - 41,670 synthesized, 52,890 placed
+     - 41,549 synthesized, 53,221 placed
    * - cell area after routing
      -  
-     - 805,202 um2, 56.1% of the core
-     - 808,722 um2, 56.2%
+     - 805,260 um2, 56.1% of the core
+     - 808,818 um2, 56.2%
    * - ECO cells moved, added
      - at most 2% moved; goal of 350 added
      -  
-     - 12 moved (0.023%), 431 added
+     - 16 moved (0.030%), 431 added
    * - frozen pins, outline, placement, clock tree
      - unchanged
      -  
@@ -107,7 +108,7 @@ OPEN, on the items listed below.
    * - equivalence to the RTL (equiv, rtl)
      - proved
      - pass, 2 of 18,723 rtl points by 20,000 random cycles
-     - pass, 2 of 18,759 the same
+     - pass, 3 of 18,759 by random cycles
    * - global-route overflow between SRAMs, markers at SRAM pins
      - none
      - 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes
@@ -115,7 +116,7 @@ OPEN, on the items listed below.
    * - scan shift, four-state reset check
      - pass
      - all 12 chains shift; no control output unknown
-     - all 12 chains shift
+     - all 12 chains shift; no control output unknown
 
 
 Flow

@@ -96,8 +96,11 @@ set changed [changed_endpoints $keys $patch::base]
 puts "[dict size $changed] of [llength $keys] endpoints changed"
 
 # Move readers of base nets near the new registers to revised nets. What
-# still differs is patched endpoint by endpoint.
-lassign [patch::substitute [dict keys $changed] changed_endpoints] moves left
+# still differs is patched endpoint by endpoint. A move may take up to 100
+# clones. With 40, the two moves that each settle a channel's table manager
+# (46 and 45 clones) were refused, and 17 smaller moves and 18 endpoints
+# patched one by one took 421 cells, against 242 (runs/r17).
+lassign [patch::substitute [dict keys $changed] changed_endpoints 600 100] moves left
 set remaining {}
 foreach key $left {
   dict set remaining $key [dict get $changed $key]

@@ -140,11 +140,31 @@ this table.
      - 0 markers, LVS clean
      - 41,549 synthesized, 53,213 placed, 431 added
      - 808,722
+   * - :doc:`r17_release`
+     - fresh clone, last stage of afe3d2c
+     - ``make signoff``, base, full sign-off
+     - +0.012
+     - 0
+     - +0.020 fast, both modes
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 41,670 synthesized, 52,890 placed
+     - 805,260
+   * - :doc:`r17_release`
+     - r17 base, ECO stage of afe3d2c
+     - ``make signoff``, defect hold, full sign-off
+     - +0.018
+     - 0
+     - +0.030 fast, both modes
+     - 0 after detailed route
+     - 0 markers, LVS clean
+     - 41,549 synthesized, 53,221 placed, 431 added
+     - 808,818
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
 parasitic estimates are compared with extraction on the r09 database in
 :doc:`r12_rc_correlation`. ``runs/signoff.csv`` is written by
 ``signoff run signoff/rdc.toml --record`` and
-``signoff run signoff/rdc_eco.toml --record`` (runs r15 and r16), and the
+``signoff run signoff/rdc_eco.toml --record`` (run r17), and the
 sign-off's record check compares later runs with it.

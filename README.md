@@ -17,7 +17,7 @@ The defect-hold revision freezes adaptation and table write-back for 0 to 15
 cycles after a defect, set by `CTRL[11:8]`, and is made by a patch in `eco/`
 and an ECO on the base's routed database.
 
-![Routed layout of the base revision, run r15](runs/r15_route.png)
+![Routed layout of the base revision, run r17](runs/r17_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -28,35 +28,25 @@ are in [doc/integration.rst](doc/integration.rst), and the closure note is
 
 ## Status of release 1.0
 
-**Neither revision is signed off.** The installed `signoff` command passes
-every check of the base revision but one: setup at the slow corner misses by
-0.047 ns at 6 of 11,451 endpoints (run r15). The defect-hold revision misses
-setup by 0.061 ns at 9 endpoints and its own goal on the cells that the ECO
-adds (431 against 350), and passes the rest, the frozen layout and the
-equivalence to its RTL among them (run r16). The misses stand in
-`signoff/pending` with their best figures and causes, after the attempts
-recorded in
-[runs/r15_closure.rst](runs/r15_closure.rst) and
-[runs/r16_eco_hold.rst](runs/r16_eco_hold.rst).
+STATUS
 
 ## Targets and results
 
-The figures are those of `signoff run signoff/rdc.toml -j 6 --record` on the
-base's final database of run r15 (flow of commit 3f90492, RTL frozen at
-c3cb358 with the per-unit clear of d4e2be5), and of
-`signoff run signoff/rdc_eco.toml -D eco=build/rdc_hold -D base=build/rdc -j 6 --record`
-on the revision of run r16 (ECO stage of commit 7bf105e), with the project's
-own checks on the same databases. Both verdicts are SIGNOFF OPEN, and both
-`--release` runs fail on the open items.
+The figures come from run r17: `make signoff` in a fresh clone with an empty
+build folder, whose last stage and ECO stage are those of commit afe3d2c
+(see [runs/r17_release.rst](runs/r17_release.rst)), and the recorded runs
+`signoff run signoff/rdc.toml --record` and
+`signoff run signoff/rdc_eco.toml -D eco=build/rdc_hold -D base=build/rdc --record`
+on the same databases, with the project's own checks.
 
-| target | required | base, run r15 | defect hold, run r16 |
+| target | required | base, run r17 | defect hold, run r17 |
 |---|---|---|---|
-| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | -0.047 / +2.284 / +2.934 ns, 6 endpoints miss | -0.061 / +2.284 / +2.934 ns, 9 endpoints miss |
-| hold, func, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.074 / +0.039 / +0.030 ns |
-| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +1.904 / +4.015 / +5.202 ns | +1.756 / +3.922 / +5.139 ns |
-| hold, shift, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.074 / +0.039 / +0.030 ns |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.012 / +2.284 / +2.934 ns | +0.018 / +2.282 / +2.932 ns |
+| hold, func, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.078 / +0.042 / +0.030 ns |
+| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +1.904 / +4.015 / +5.202 ns | +1.762 / +3.926 / +5.141 ns |
+| hold, shift, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.078 / +0.042 / +0.030 ns |
 | ring clock | 40 ns | met in both modes | met in both modes |
-| DRC, LVS | clean | 0 markers of 862 rules, LVS clean | 0 markers, LVS clean |
+| DRC, LVS | clean | 0 markers of 862 rules, LVS clean | 0 markers of 862 rules, LVS clean |
 | antennas, router violations | none | none, 0 | none, 0 |
 | static IR drop | 3% per rail | 0.106% at the SoC feed points | 0.106% |
 | power, typical, workload |  | 73.0 mW (19.0 in the clock tree) | 73.1 mW (19.0) |
@@ -67,13 +57,13 @@ own checks on the same databases. Both verdicts are SIGNOFF OPEN, and both
 | line and branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | the base's (frozen) |
-| size | about 32,000 cells | 41,670 synthesized, 52,882 placed | 41,549 synthesized, 53,213 placed |
-| cell area after routing |  | 805,202 um2, 56.1% of the core | 808,722 um2, 56.2% |
-| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 12 moved (0.023%), 431 added |
+| size | about 32,000 cells | 41,670 synthesized, 52,890 placed | 41,549 synthesized, 53,221 placed |
+| cell area after routing |  | 805,260 um2, 56.1% of the core | 808,818 um2, 56.2% |
+| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 16 moved (0.030%), 431 added |
 | frozen pins, outline, placement, clock tree | unchanged |  | unchanged |
-| equivalence to the RTL (equiv, rtl) | proved | pass, 2 of 18,723 rtl points by 20,000 random cycles | pass, 2 of 18,759 the same |
+| equivalence to the RTL (equiv, rtl) | proved | pass, 2 of 18,723 rtl points by 20,000 random cycles | pass, 3 of 18,759 by random cycles |
 | global-route overflow between SRAMs, markers at SRAM pins | none | 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes | the same |
-| scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown | all 12 chains shift |
+| scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown | all 12 chains shift; no control output unknown |
 
 ## Building and testing
 
@@ -103,16 +93,17 @@ database (`flow/eco.tcl`), the last repairs (`flow/fix.tcl`), the GDS and the
 hand-off views, then the project's own checks and the whole
 `signoff run signoff/rdc.toml`. For the defect-hold revision it runs the
 ECO on the base's final database (`make eco-hold`), its own checks
-(`make eco-check`, `make eco-power-check`), its views and route check, and
-`signoff run signoff/rdc_eco.toml`. It lists every step that failed. The
-base takes about three hours to GDS on 8 threads for routing and 4 for the
-other stages, the ECO about half an hour, and each sign-off run about 35
-minutes on 6 cores, so it runs outside CI.
+(`make eco-check`, `make eco-power-check`, `make eco-xprop`), its views and
+route check, and `signoff run signoff/rdc_eco.toml`. It lists every step that
+failed. In run r17 the base took 69 minutes to GDS on 8 threads for routing
+and the last stage and 4 for the other stages, the ECO 43 minutes, and each
+sign-off run 25 to 30 minutes on 8 cores; the whole command took 2 hours 51
+minutes, so it runs outside CI.
 
 | own check | what it measures | command |
 |---|---|---|
 | `scripts/check_floorplan.tcl` | starting utilization, aspect ratio and long edge, pin edges and the south pin order | `make place` |
-| `scripts/xprop_check.sh` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset | `make xprop` |
+| `scripts/xprop_check.sh` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset | `make xprop`, and `make eco-xprop` for the revision |
 | `scripts/scan_shift_check.sh` | a pattern shifted through every stitched chain | `make scan-check` |
 | `scripts/check_route.tcl` | global-route overflow in the channels between SRAMs, router markers at SRAM pins, clock skew and insertion delay | `make route-check` |
 | `scripts/power_sources.py --check` | the IR run's feed points against the routed TopMetal1 straps | `make power-check` |
