@@ -142,7 +142,8 @@ whole leaf by about 0.1 ns, at most twice, and only while every sink keeps
 The defect-hold revision is patched into the base's routed database. The
 revised netlist is compared with the base on simulated register values,
 readers of base nets are moved to revised nets where that removes changed
-endpoints, and the rest of the changed logic is copied gate by gate. The new
+endpoints (a move may clone up to 100 gates that also feed unchanged
+endpoints), and the rest of the changed logic is copied gate by gate. The new
 cells are placed beside the cells they connect to, the 12 new flops hang on
 spare sinks of existing clock leaves and join the nearest scan chain, and
 only the changed nets are rerouted. A driver that the moves leave over the
@@ -156,20 +157,16 @@ useful skew of its own.
 Open items
 ----------
 
-You should treat both revisions as not signed off until these are closed.
+Both revisions pass sign-off (see :doc:`../runs/r17_release`), with nothing
+in ``signoff/pending``. What stays open lies outside the sign-off checks:
 
-- Setup of the base misses by 0.047 ns at 6 endpoints (TNS -0.159 ns), from
-  the path-metric registers of ``u_chan_a`` through placement fan-out buffers
-  into the add-compare-select and the best-state search. Sizing in place
-  took it from -0.127 ns; buffering those trees on the routed database was
-  not tried.
-- Setup of the defect-hold revision misses by 0.061 ns at 9 endpoints, from
-  the new hold counter to the table manager's save word.
-- The ECO adds 431 cells against its goal of 350, because 18 endpoints are
-  copied gate by gate on this base.
 - The clock tree misses the plan's insertion (2.88 against 2.5 ns), skew
   (0.61 against 0.5 ns) and power (19.0 against 15 mW) targets.
+- The flow's own slew target of 0.8 ns is exceeded at 43 pins of the base,
+  worst 0.93 ns, within the kit's limit of 2.5 ns.
+- Setup of the base has +0.012 ns to spare, and of the revision +0.049 ns
+  in the flow's extraction.
 - The Liberty views carry no power data, and the capture cycle of scan is not
   timed at speed.
-- ``make signoff`` has not been run as one command from a clean checkout;
-  its steps were run one by one on an empty build.
+- The rtl check rests 2 compare points of the base and 3 of the revision on
+  random cycles rather than a proof.

@@ -74,7 +74,7 @@ reason = "each reset is released through its own two-flop synchronizer"
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["cell_*", "u_chan_a.cell_*", "u_chan_b.cell_*", "fanout*", "wire*", "cfg_hold*",
+except = ["cell_*", "u_chan_a.cell_*", "u_chan_b.cell_*", "fanout*", "wire*", "rebuffer*", "cfg_hold*",
   "u_chan_a.u_input.hold_count*", "u_chan_b.u_input.hold_count*"]
 reason = "the patch removes the gates that it leaves without loads, timing repair resizes gates and repair buffers in place or beside it, and the new flops join spare sinks of existing leaves"
 

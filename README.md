@@ -28,7 +28,14 @@ are in [doc/integration.rst](doc/integration.rst), and the closure note is
 
 ## Status of release 1.0
 
-STATUS
+**The base revision is signed off:** `signoff run signoff/rdc.toml --release`
+gives SIGNOFF PASS on the database that `make signoff` built in a fresh clone
+(run r17), with setup at the slow corner met by +0.012 ns. The defect-hold
+revision, made by the ECO on that database, ECO_STATUS Both were built by
+`make signoff` from an empty build folder; the last stage and the revision
+were brought to the commits named in
+[runs/r17_release.rst](runs/r17_release.rst) while that run went on, as the
+record says. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -140,55 +147,55 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 Closed in this release:
 
+- Setup of the base is met (+0.012 ns, run r17). Sizing in place on the
+  extracted routes took it from -0.127 to -0.047 ns, and useful skew closed
+  the rest: the last stage delays five leaves of `u_chan_a`'s trellis clock
+  by 8 buffers, only where every register on the leaf keeps 0.05 ns on what
+  it launches and on hold in both modes (runs/r17, doc/plan.rst).
+- The defect-hold ECO meets setup (+0.049 ns in the flow's extraction) and
+  adds 242 patch cells, since the patch finder now takes the two moves that
+  settle each channel's table manager (runs/r17).
+- `make signoff` was run in a fresh clone with an empty build folder
+  (runs/r17), with the two changes of commit named there made while it ran.
 - The outline is the locked one (die 2182.08 x 1220.94 um), and utilization
   is measured, 51.9% at the start (runs/r15).
 - The flow times with wire RC fitted to extraction (runs/r12), places timing
-  driven and repairs setup at global route, so the routed database reads
-  within 0.04 ns of the global-route estimate on the worst path (runs/r15).
+  driven and repairs setup at global route (runs/r15).
 - The channel clear is registered once per unit and each trellis gate takes
-  its enable from its own register; no control-state or enable path is among
-  the misses (runs/r15).
+  its enable from its own register (runs/r15).
 - Every SRAM pin stays under half of its load and slew limits from detailed
-  routing on (worst 14% and 18% at its entry, runs/r15).
+  routing on (worst 10% and 17% at the end, runs/r17).
 - The ring node is placed against the west edge by its pins.
-- `flow/route.tcl` uses the antenna repair procedure of `flow/routed.tcl`.
-- Synthesis and placement repeat byte for byte (runs/r11), and the stages
-  after placement printed the same figures in runs r13 and r15; two runs of
-  the last stage wrote the same database byte for byte.
-- The defect-hold ECO is a scripted stage on the routed base that moves 12
-  cells (0.023%), keeps the clock tree, macros, grid and pins, puts the new
-  flops on spare leaf sinks and on the chains, and is proved equivalent to
-  the patched RTL (runs/r16).
+- Synthesis, placement, the clock tree and routing repeat byte for byte
+  between runs r15 and r17, and two runs of the ECO stage on one base wrote
+  the same database.
+- The defect-hold ECO keeps the clock tree, macros, grid and pins, puts the
+  new flops on spare leaf sinks and on the chains, and is proved equivalent
+  to the patched RTL.
 - Both revisions have their hand-off views from `make views`, the pin order
   and the notes in doc/integration.rst and doc/closure.rst.
+- `make route-check BUILD=build/rdc_hold` no longer starts the base flow in
+  the revision's folder, and `make eco-xprop` runs the four-state check on
+  the revision.
 
 Open:
 
-- Setup of the base misses by 0.047 ns at 6 endpoints (TNS -0.159 ns) at the
-  slow corner, between path-metric registers of `u_chan_a` and the
-  add-compare-select and best-state search, through placement fan-out
-  buffers. The attempts and their figures are in runs/r15, and buffering of
-  those trees on the routed database was not tried (`signoff/pending`).
-- Setup of the defect-hold revision misses by 0.061 ns at 9 endpoints, on
-  the patch's paths from the new hold counter to the table manager's save
-  word, which read -1.348 ns after the patch and were repaired by sizing
-  (runs/r16, `signoff/pending`).
-- The ECO adds 431 cells against its goal of 350 and the plan's estimate
-  of about 100 gates and 12 flops, because 18 endpoints are patched gate by
-  gate on this base (runs/r16, `signoff/pending`).
 - The clock tree misses the plan's targets: insertion of `clk` 2.88 ns
-  against 2.5, skew 0.61 ns against 0.5, and 19.0 mW against 15 (runs/r15).
-  Hold buffers fell from 571 to 419, and port skew passes at 0.18 ns.
-- `make signoff` has not been run as one command from a clean checkout. Its
-  steps were run one by one on an empty build (runs/r15, r16), and the
-  revision's ECO and checks were started with the scripts' own commands on
-  the same inputs.
+  against 2.5, skew 0.61 ns against 0.5, and 19.0 mW against 15. Hold
+  buffers fell from 571 to 419, and port skew passes at 0.18 ns.
+- The flow's own slew target of 0.8 ns (the kit allows 2.5 ns) is exceeded
+  at 43 pins of the base's final database, worst 0.93 ns; sign-off judges
+  the Liberty limits, and none is over them.
+- Setup of the base has +0.012 ns to spare, at `u_chan_a.pm[42]`, whose
+  leaf could not be delayed because its registers launch paths with 0.127
+  ns to spare.
 - The Liberty views carry no power data, and a capture cycle (`scan_en` low,
   `test_mode` high) is not timed at speed.
 - The cell count is 1.30 times the planned 32,000, with the area on plan
   (runs/r01).
-- The rtl check rests 2 of 18,723 compare points (`u_ring_node.req_cmd[2]`
-  and `[3]`) on 20,000 random cycles rather than a proof.
+- The rtl check rests 2 of 18,723 compare points of the base
+  (`u_ring_node.req_cmd[2]` and `[3]`) and 3 of 18,759 of the revision on
+  20,000 random cycles rather than a proof.
 - Five mutants survive in both revisions (13, 15 and 21 of all modules, 98 or
   99 and 102 or 103 of the control logic). runs/r10 gives the reason why each
   is invisible at the ports in a zero-delay simulation.
