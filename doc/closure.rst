@@ -28,19 +28,19 @@ afe3d2c), and its recorded sign-off runs on the same databases.
    * - setup, func, slow / typical / fast
      - slack >= 0 at 7.04 ns
      - +0.012 / +2.284 / +2.934 ns
-     - +0.018 / +2.282 / +2.932 ns
+     - +0.049 / +2.233 / +2.899 ns
    * - hold, func, slow / typical / fast
      - slack >= 0
      - +0.053 / +0.026 / +0.020 ns
-     - +0.078 / +0.042 / +0.030 ns
+     - +0.079 / +0.042 / +0.030 ns
    * - setup, shift, slow / typical / fast
      - slack >= 0 at 50 ns
      - +1.904 / +4.015 / +5.202 ns
-     - +1.762 / +3.926 / +5.141 ns
+     - +1.756 / +3.921 / +5.139 ns
    * - hold, shift, slow / typical / fast
      - slack >= 0
      - +0.053 / +0.026 / +0.020 ns
-     - +0.078 / +0.042 / +0.030 ns
+     - +0.079 / +0.042 / +0.030 ns
    * - ring clock
      - 40 ns
      - met in both modes
@@ -68,7 +68,7 @@ afe3d2c), and its recorded sign-off runs on the same databases.
    * - clock latency and skew at slow, port skew, slew at typical
      - port skew 0.5 ns, slew 150 ps
      - 2.88 ns, 0.61 ns, 0.18 ns, 130 ps
-     - 2.89 ns, 0.63 ns, 0.17 ns, 130 ps
+     - 2.89 ns, 0.64 ns, 0.17 ns, 130 ps
    * - throughput
      - 284 Mb/s
      - 284.09 Mb/s (bench ``workload``)
@@ -92,15 +92,15 @@ afe3d2c), and its recorded sign-off runs on the same databases.
    * - size
      - about 32,000 cells
      - 41,670 synthesized, 52,890 placed
-     - 41,549 synthesized, 53,221 placed
+     - 41,549 synthesized, 53,108 placed
    * - cell area after routing
      -  
      - 805,260 um2, 56.1% of the core
-     - 808,818 um2, 56.2%
+     - 808,205 um2, 56.2%
    * - ECO cells moved, added
      - at most 2% moved; goal of 350 added
      -  
-     - 16 moved (0.030%), 431 added
+     - 27 moved (0.051%), 253 added
    * - frozen pins, outline, placement, clock tree
      - unchanged
      -  
@@ -164,8 +164,7 @@ in ``signoff/pending``. What stays open lies outside the sign-off checks:
   (0.61 against 0.5 ns) and power (19.0 against 15 mW) targets.
 - The flow's own slew target of 0.8 ns is exceeded at 43 pins of the base,
   worst 0.93 ns, within the kit's limit of 2.5 ns.
-- Setup of the base has +0.012 ns to spare, and of the revision +0.049 ns
-  in the flow's extraction.
+- Setup of the base has +0.012 ns to spare, and of the revision +0.049 ns.
 - The Liberty views carry no power data, and the capture cycle of scan is not
   timed at speed.
 - The rtl check rests 2 compare points of the base and 3 of the revision on

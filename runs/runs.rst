@@ -151,15 +151,15 @@ this table.
      - 41,670 synthesized, 52,890 placed
      - 805,260
    * - :doc:`r17_release`
-     - r17 base, ECO stage of afe3d2c
-     - ``make signoff``, defect hold, full sign-off
-     - +0.018
+     - r17 base, ECO stage of 68e8946
+     - defect-hold ECO by the targets of ``make signoff``, full sign-off
+     - +0.049
      - 0
      - +0.030 fast, both modes
      - 0 after detailed route
      - 0 markers, LVS clean
-     - 41,549 synthesized, 53,221 placed, 431 added
-     - 808,818
+     - 41,549 synthesized, 53,108 placed, 253 added
+     - 808,205
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
