@@ -28,45 +28,49 @@ are in [doc/integration.rst](doc/integration.rst), and the closure note is
 
 ## Status of release 1.0
 
-**The base revision is signed off:** `signoff run signoff/rdc.toml --release`
+**Both revisions are signed off.** For the base, `signoff run signoff/rdc.toml --release`
 gives SIGNOFF PASS on the database that `make signoff` built in a fresh clone
 (run r17), with setup at the slow corner met by +0.012 ns. The defect-hold
-revision, made by the ECO on that database, ECO_STATUS Both were built by
-`make signoff` from an empty build folder; the last stage and the revision
-were brought to the commits named in
-[runs/r17_release.rst](runs/r17_release.rst) while that run went on, as the
-record says. `signoff/pending` is empty.
+revision, made by the ECO on that database, gives SIGNOFF PASS in its
+recorded run, with setup met by +0.049 ns, 253 cells added and 27 moved
+(0.051%), and its release run gives SIGNOFF PASS as well. Both were built by
+`make signoff` from an empty build folder. The last stage was brought to
+commit afe3d2c while that run went on, and the revision was made again at
+68e8946 by the targets that `make signoff` runs for it, as
+[runs/r17_release.rst](runs/r17_release.rst) records. `signoff/pending` is
+empty.
 
 ## Targets and results
 
 The figures come from run r17: `make signoff` in a fresh clone with an empty
-build folder, whose last stage and ECO stage are those of commit afe3d2c
-(see [runs/r17_release.rst](runs/r17_release.rst)), and the recorded runs
+build folder, whose last stage is that of commit afe3d2c and whose revision
+was made again with the ECO stage of 68e8946 (see
+[runs/r17_release.rst](runs/r17_release.rst)), and the recorded runs
 `signoff run signoff/rdc.toml --record` and
 `signoff run signoff/rdc_eco.toml -D eco=build/rdc_hold -D base=build/rdc --record`
 on the same databases, with the project's own checks.
 
 | target | required | base, run r17 | defect hold, run r17 |
 |---|---|---|---|
-| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.012 / +2.284 / +2.934 ns | +0.018 / +2.282 / +2.932 ns |
-| hold, func, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.078 / +0.042 / +0.030 ns |
-| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +1.904 / +4.015 / +5.202 ns | +1.762 / +3.926 / +5.141 ns |
-| hold, shift, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.078 / +0.042 / +0.030 ns |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.012 / +2.284 / +2.934 ns | +0.049 / +2.233 / +2.899 ns |
+| hold, func, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.079 / +0.042 / +0.030 ns |
+| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +1.904 / +4.015 / +5.202 ns | +1.756 / +3.921 / +5.139 ns |
+| hold, shift, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.079 / +0.042 / +0.030 ns |
 | ring clock | 40 ns | met in both modes | met in both modes |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS clean | 0 markers of 862 rules, LVS clean |
 | antennas, router violations | none | none, 0 | none, 0 |
 | static IR drop | 3% per rail | 0.106% at the SoC feed points | 0.106% |
 | power, typical, workload |  | 73.0 mW (19.0 in the clock tree) | 73.1 mW (19.0) |
 | slew, capacitance, fanout | Liberty limits | none over; worst SRAM load 6.691 fF | none over |
-| clock latency and skew at slow, port skew, slew at typical | port skew 0.5 ns, slew 150 ps | 2.88 ns, 0.61 ns, 0.18 ns, 130 ps | 2.89 ns, 0.63 ns, 0.17 ns, 130 ps |
+| clock latency and skew at slow, port skew, slew at typical | port skew 0.5 ns, slew 150 ps | 2.88 ns, 0.61 ns, 0.18 ns, 130 ps | 2.89 ns, 0.64 ns, 0.17 ns, 130 ps |
 | throughput | 284 Mb/s | 284.09 Mb/s (bench `workload`) | 284.09 Mb/s |
 | adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | 18 cycles |
 | line and branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | the base's (frozen) |
-| size | about 32,000 cells | 41,670 synthesized, 52,890 placed | 41,549 synthesized, 53,221 placed |
-| cell area after routing |  | 805,260 um2, 56.1% of the core | 808,818 um2, 56.2% |
-| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 16 moved (0.030%), 431 added |
+| size | about 32,000 cells | 41,670 synthesized, 52,890 placed | 41,549 synthesized, 53,108 placed |
+| cell area after routing |  | 805,260 um2, 56.1% of the core | 808,205 um2, 56.2% |
+| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 27 moved (0.051%), 253 added |
 | frozen pins, outline, placement, clock tree | unchanged |  | unchanged |
 | equivalence to the RTL (equiv, rtl) | proved | pass, 2 of 18,723 rtl points by 20,000 random cycles | pass, 3 of 18,759 by random cycles |
 | global-route overflow between SRAMs, markers at SRAM pins | none | 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes | the same |
@@ -152,9 +156,9 @@ Closed in this release:
   the rest: the last stage delays five leaves of `u_chan_a`'s trellis clock
   by 8 buffers, only where every register on the leaf keeps 0.05 ns on what
   it launches and on hold in both modes (runs/r17, doc/plan.rst).
-- The defect-hold ECO meets setup (+0.049 ns in the flow's extraction) and
-  adds 242 patch cells, since the patch finder now takes the two moves that
-  settle each channel's table manager (runs/r17).
+- The defect-hold ECO meets setup (+0.049 ns) and adds 253 cells against the
+  goal of 350, since the patch finder now takes the two moves that settle
+  each channel's table manager (runs/r17).
 - `make signoff` was run in a fresh clone with an empty build folder
   (runs/r17), with the two changes of commit named there made while it ran.
 - The outline is the locked one (die 2182.08 x 1220.94 um), and utilization
