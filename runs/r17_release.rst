@@ -10,8 +10,9 @@ signoff/rdc_eco.toml``. The machine has 15 cores; the back end ran at 4
 threads and the router and last stage at 8.
 
 The clone was made at commit 6e42cb4. While the router ran, it was brought
-forward to afe3d2c, which changes only ``flow/fix.tcl`` and ``flow/patch.tcl``,
-the inputs of the last stage. Every stage before it was built from files that
+forward to afe3d2c, which changes only ``flow/fix.tcl``, ``flow/patch.tcl``
+and ``flow/eco_hold.tcl``, the inputs of the last stage and of the
+defect-hold stage. Every stage before the last was built from files that
 are the same at both commits: synthesis, placement, the clock tree, routing
 and ``6_2_finish.odb`` are byte for byte those of run r15 (SHA-256 of
 ``synth.v``, ``3_place.odb``, ``4_2_cts.odb``, ``5_2_route.odb`` and
