@@ -27,17 +27,35 @@ report_slack "Global route"
 # gap between these estimates and extraction, so that detailed routing starts
 # with timing nearly met. The resizer routes its own new nets, and the cells
 # that legalization moves are routed again incrementally.
+#
+# The trellis logic lies at 75 to 90% density, so legalizing the cells that
+# the repair sizes up moves the cells of the worst paths themselves: in the
+# clock tree database of run r22, repair reached +0.142 ns, and legalization
+# moved 214 cells by more than 5 um (up to 47 um), all 50 of the worst paths
+# among them, and left -0.336 ns. Each further round repairs what the last
+# legalization moved, and moves fewer cells: -0.120 and -0.022 ns after
+# rounds 2 and 3 there. A larger margin (0.35 ns) moved more cells and ended
+# worse (-0.195 ns after three rounds).
 set route_setup_margin 0.15
-set fences [lift_fences]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
-repair_hold 0.03
-restore_fences $fences
-global_route -start_incremental
-detailed_placement
-check_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+set route_repair_rounds 5
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  set fences [lift_fences]
+  if {$round == 1} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
+  repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+  repair_hold 0.03
+  restore_fences $fences
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_slack "Global route repaired, round $round"
+  if {[sta::worst_slack -max] >= 0} {
+    break
+  }
+}
 report_slack "Global route repaired"
 report_sram_pins "Global route repaired"
 
