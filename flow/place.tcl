@@ -21,12 +21,22 @@ join_fences
 # Global placement, timing-driven. Its virtual repair stopped with RSZ-2008
 # on earlier netlists (see runs/r13); with the SRAM pins buffered and the
 # registered clear it runs through.
+#
+# Each cell is padded by one site on either side in global placement only, so
+# that detailed placement keeps gaps beside the cells. Without them the
+# trellis logic lay at 70 to 82% density, and the cells that each repair sized
+# up pushed the worst paths' own cells away: in run r22, 214 cells moved more
+# than 5 um in the legalization after global-route repair, and setup fell from
+# +0.142 to -0.336 ns. With the padding, placement ended at -0.104 ns against
+# -0.576, and the same repair lost nothing in legalization (+0.014 ns, 48
+# cells moved more than 5 um).
 set density 0.60
+set padding {-pad_left 1 -pad_right 1}
 set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
 if {$timing_driven} {
-  global_placement -density $density -timing_driven -keep_resize_below_overflow 0
+  global_placement -density $density -timing_driven -keep_resize_below_overflow 0 {*}$padding
 } else {
-  global_placement -density $density
+  global_placement -density $density {*}$padding
 }
 place_sram_buffers
 
