@@ -180,14 +180,60 @@ if {[sta::worst_slack -max] < 0 || [llength $slow]} {
 # register's leaf buffer delays every sink of that leaf alike. A leaf is
 # delayed only while each of its sinks keeps the margin on the paths that it
 # launches (setup) and on its own data, scan and enable pins (hold, in both
-# modes), and at most $chain buffers deep.
+# modes), and at most $chain buffers deep. A delayed leaf also stays within the
+# plan's spread of the register arrivals of clk at the slow corner (0.6 ns
+# above the earliest, doc/plan.rst, Clock tree), which the route check holds:
+# in runs r18 and r22 a delayed leaf took the spread to 0.631 and 0.643 ns.
+set clk_spread_target 0.6
+
+# Arrival of clk at a register's clock pin at the slow corner, in ns, midway
+# between early and late as the route check takes it; empty if none
+proc clk_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    return ""
+  }
+  set times [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $times clk slow] * 1e9}]
+}
+
+proc earliest_clk_arrival {} {
+  set earliest 1e9
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[dict exists $times slow]} {
+      set earliest [expr {min($earliest, [dict get $times slow] * 1e9)}]
+    }
+  }
+  return $earliest
+}
+
+# Latest arrival among the registers of a leaf
+proc leaf_latest_arrival {sinks} {
+  set latest -1e9
+  foreach sink $sinks {
+    set pin [get_pins -quiet [$sink getName]/CLK]
+    if {[llength $pin]} {
+      set time [clk_arrival $pin]
+      if {$time ne ""} {
+        set latest [expr {max($latest, $time)}]
+      }
+    }
+  }
+  return $latest
+}
+
 proc delay_capture_leaves {margin chain master_name} {
-  global site_width dbu
+  global site_width dbu clk_spread_target
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set added {}
   set index 0
   for {set round 1} {$round <= $chain} {incr round} {
+    set bound [expr {[earliest_clk_arrival] + $clk_spread_target - 0.02}]
     sta::with_output_to_variable report {
       report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max 0.05
     }
@@ -252,8 +298,10 @@ proc delay_capture_leaves {margin chain master_name} {
       # One buffer of this kind delays a leaf by about 0.11 ns at the slow
       # corner: a leaf with less than that to spare is left as it is.
       set step 0.1
-      if {$launch - $step < $margin || min($func, $shift) - $step < $margin} {
-        puts [format "Leaf %s not delayed: launch %.3f, hold %.3f and %.3f ns" [$net getName] $launch $func $shift]
+      set latest [leaf_latest_arrival $sinks]
+      if {$launch - $step < $margin || min($func, $shift) - $step < $margin || $latest + $step > $bound} {
+        puts [format "Leaf %s not delayed: launch %.3f, hold %.3f and %.3f ns, latest arrival %.3f ns of %.3f" \
+          [$net getName] $launch $func $shift $latest $bound]
         continue
       }
       set input [$driver findITerm A]
@@ -287,18 +335,20 @@ proc delay_capture_leaves {margin chain master_name} {
       set shift [with_shift_mode {tcl::mathfunc::min 1e9 {*}[lmap pin $pins {get_property $pin slack_min}]}]
       set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - \
         [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-      if {$launch < $margin || min($func, $shift) < $margin} {
+      set latest [leaf_latest_arrival $sinks]
+      if {$launch < $margin || min($func, $shift) < $margin || $latest > $bound} {
         set added [lsearch -all -inline -not -exact $added [$buffer getName]]
         $input disconnect
         $input connect $parent
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $between
-        puts [format "Leaf %s: delay taken out again (launch %.3f, hold %.3f and %.3f ns)" $leaf $launch $func $shift]
+        puts [format "Leaf %s: delay taken out again (launch %.3f, hold %.3f and %.3f ns, latest arrival %.3f ns of %.3f)" \
+          $leaf $launch $func $shift $latest $bound]
         continue
       }
       incr kept
-      puts [format "Leaf %s delayed %.3f ns by %s (round %d): %d sinks, launch %.3f, hold %.3f and %.3f ns" \
-        $leaf $delay [$buffer getName] $round [llength $sinks] $launch $func $shift]
+      puts [format "Leaf %s delayed %.3f ns by %s (round %d): %d sinks, launch %.3f, hold %.3f and %.3f ns, latest arrival %.3f ns" \
+        $leaf $delay [$buffer getName] $round [llength $sinks] $launch $func $shift $latest]
     }
     if {!$kept} {
       break
