@@ -14,33 +14,35 @@ database.
 Results
 -------
 
-The figures of both revisions come from run r17, ``make signoff`` in a fresh
-clone with an empty build folder (last stage and ECO stage of commit
-afe3d2c), and its recorded sign-off runs on the same databases.
+The figures of both revisions come from run r27 (release 1.1), one
+``make signoff`` at commit 747d0b5 in a fresh clone with an empty build
+folder, and its recorded sign-off runs, which both gave SIGNOFF PASS
+(:doc:`../runs/r27_release`). Release 1.0 (run r17, commit ca0dd70) is
+recorded in :doc:`../runs/r17_release`.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - required
-     - base, run r17
-     - defect hold, run r17
+     - base, run r27
+     - defect hold, run r27
    * - setup, func, slow / typical / fast
      - slack >= 0 at 7.04 ns
-     - +0.012 / +2.284 / +2.934 ns
-     - +0.049 / +2.233 / +2.899 ns
+     - +0.140 / +2.330 / +2.969 ns
+     - +0.112 / +2.321 / +2.966 ns
    * - hold, func, slow / typical / fast
      - slack >= 0
-     - +0.053 / +0.026 / +0.020 ns
-     - +0.079 / +0.042 / +0.030 ns
+     - +0.136 / +0.074 / +0.022 ns
+     - +0.134 / +0.073 / +0.026 ns
    * - setup, shift, slow / typical / fast
      - slack >= 0 at 50 ns
-     - +1.904 / +4.015 / +5.202 ns
-     - +1.756 / +3.921 / +5.139 ns
+     - +2.132 / +4.137 / +5.269 ns
+     - +2.079 / +4.107 / +5.253 ns
    * - hold, shift, slow / typical / fast
      - slack >= 0
-     - +0.053 / +0.026 / +0.020 ns
-     - +0.079 / +0.042 / +0.030 ns
+     - +0.136 / +0.074 / +0.022 ns
+     - +0.134 / +0.073 / +0.026 ns
    * - ring clock
      - 40 ns
      - met in both modes
@@ -55,20 +57,28 @@ afe3d2c), and its recorded sign-off runs on the same databases.
      - none, 0
    * - static IR drop
      - 3% per rail
-     - 0.106% at the SoC feed points
-     - 0.106%
+     - 0.177% at the SoC feed points
+     - 0.177%
    * - power, typical, workload
-     -  
-     - 73.0 mW (19.0 in the clock tree)
-     - 73.1 mW (19.0)
+     - at most 68 mW (goal)
+     - 65.64 mW
+     - 65.72 mW
+   * - clock network power, typical, workload
+     - at most 13 mW (goal)
+     - 11.51 mW
+     - 11.53 mW
    * - slew, capacitance, fanout
      - Liberty limits
-     - none over; worst SRAM load 6.691 fF
+     - none over; worst SRAM load 6.906 fF
      - none over
    * - clock latency and skew at slow, port skew, slew at typical
      - port skew 0.5 ns, slew 150 ps
-     - 2.88 ns, 0.61 ns, 0.18 ns, 130 ps
-     - 2.89 ns, 0.64 ns, 0.17 ns, 130 ps
+     - 1.63 ns, 0.56 ns, 0.21 ns, 97 ps
+     - 1.61 ns, 0.54 ns, 0.21 ns, 95 ps
+   * - latest register arrival of ``clk`` and its spread at slow (route check)
+     - 2.2 ns and 0.6 ns (doc/plan.rst)
+     - 1.799 ns and 0.517 ns
+     - 1.773 ns and 0.495 ns
    * - throughput
      - 284 Mb/s
      - 284.09 Mb/s (bench ``workload``)
@@ -91,16 +101,16 @@ afe3d2c), and its recorded sign-off runs on the same databases.
      - the base's (frozen)
    * - size
      - about 32,000 cells
-     - 41,670 synthesized, 52,890 placed
-     - 41,549 synthesized, 53,108 placed
+     - 41,670 synthesized, 52,314 placed
+     - 41,549 synthesized, 52,528 placed
    * - cell area after routing
      -  
-     - 805,260 um2, 56.1% of the core
-     - 808,205 um2, 56.2%
+     - 782,954 um2, 55.3% of the core
+     - 785,784 um2, 55.4%
    * - ECO cells moved, added
      - at most 2% moved; goal of 350 added
      -  
-     - 27 moved (0.051%), 253 added
+     - 18 moved (0.034%), 243 added
    * - frozen pins, outline, placement, clock tree
      - unchanged
      -  
@@ -108,7 +118,7 @@ afe3d2c), and its recorded sign-off runs on the same databases.
    * - equivalence to the RTL (equiv, rtl)
      - proved
      - pass, 2 of 18,723 rtl points by 20,000 random cycles
-     - pass, 3 of 18,759 by random cycles
+     - pass, 2 of 18,759 by random cycles
    * - global-route overflow between SRAMs, markers at SRAM pins
      - none
      - 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes
@@ -123,7 +133,12 @@ Flow
 ----
 
 Every stage times with wire RC fitted to the extraction of a routed build
-(:doc:`plan`, Parasitics). Placement is timing driven with ideal clocks.
+(:doc:`plan`, Parasitics). Placement is timing driven with ideal clocks,
+and every cell is padded by one site on either side in global placement, so
+that detailed placement leaves gaps beside the cells for later repairs to
+size into. Without them the trellis logic lay at 70 to 82% density, and
+legalizing what each repair sized up moved the failing paths' own cells by
+up to 47 um (:doc:`../runs/r27_release`).
 The clock trees are built by the flow (:doc:`plan`, Clock tree). Each clock
 net is split bottom up into groups of at most eight, a clock gate is moved to
 the middle of its own tree and joins its parent's tree at the level that
@@ -131,8 +146,10 @@ gives its flops the stage count of their neighbours, and the buffers are
 legalized with every other cell locked, because letting legalization make
 room for them moved logic by up to 103 um in run r18.
 Setup is repaired after the clock tree and again on the global routes with a
-margin of 0.15 ns, so that detailed routing starts with timing nearly met,
-and the routed database is extracted at both corners. The last stage
+margin of 0.15 ns, so that detailed routing starts with timing nearly met.
+The global-route repair runs in up to five rounds, each repairing what the
+last legalization moved, and stops at the first round that ends with setup
+met. The routed database is extracted at both corners, and the last stage
 repairs what still misses there. SRAM loads over the limit get a buffer, hold
 below zero gets hold buffers, the drivers of pins over the flow's slew target
 of 0.8 ns are sized up, and setup is sized in place on the extracted
@@ -140,11 +157,11 @@ parasitics, with every other cell locked. A resized cell that legalization
 would move by more than 10 um is put back, so that only the resized cells'
 nets are rerouted. Sizing that let legalization move cells freely, and hold
 buffers added to a margin, made the routed database worse twice (runs r09
-and r15). What sizing leaves is closed by useful skew: where a register
-captures a failing path and the paths that its leaf's registers launch have
-time to spare, an ``sg13g2_buf_1`` ahead of the leaf buffer delays the
-whole leaf by about 0.1 ns, at most twice, and only while every sink keeps
-0.05 ns of setup on what it launches and of hold in both modes.
+and r15). The last stage adds no useful skew: release 1.0 needed 8 delay
+buffers on the trellis clock, and with the fanout-8 tree, the padding and
+the repair rounds sizing alone closes setup. It then adds the Metal2
+patches of ``flow/drc_patch.txt``, which fill a notch that the router left
+in one net's own wires (run r25).
 
 The defect-hold revision is patched into the base's routed database. The
 revised netlist is compared with the base on simulated register values,
@@ -164,51 +181,43 @@ useful skew of its own.
 Open items
 ----------
 
-Both revisions of release 1.0 passed sign-off under the limits of their
-time (see :doc:`../runs/r17_release`). The locked limits now add two power
-goals at the typical corner with the workload, which release 1.0 misses, and
-``tb/pending`` lists them with the route check's new arrival target:
+Release 1.1 meets every target and both power goals (:doc:`../runs/r27_release`).
+What stays open:
 
-- The clock network draws 19.01 mW against the goal of 13 mW, and the block
-  73.04 mW against 68 mW. The flow's fanout-8 tree meets both (10.97 and
-  64.73 mW in run r22), but no run of it has met setup after routing
-  (:doc:`../runs/r22_clock_tree`). The data path of ``u_chan_a``'s trellis
-  path metrics came out 0.3 to 0.5 ns slower than in run r17 in each of
-  them, although at the clock tree stage it was as fast as in r17, and the
-  last stage's sizing and useful skew could not recover it.
-- The latest register arrival of ``clk`` at slow is 3.075 ns against the
-  derived target of 2.2 ns (spread 0.597 against 0.6 ns). The flow's tree
-  meets both before the last stage, and its useful skew then takes the
-  spread to 0.64 ns, which the derived target does not allow for.
-- The flow's own slew target of 0.8 ns is exceeded at 43 pins of release
-  1.0, worst 0.93 ns, most of them on the scan enable's fanout buffers and
-  within the kit's limit of 2.5 ns. The last stage now sizes their drivers
-  up; in run r22 it cleared 8 of 14 and left 6, which legalization would
-  have moved by more than 10 um.
-- Setup of release 1.0 has +0.012 ns to spare in the base and +0.049 ns in
-  the revision.
+- The flow's own slew target of 0.8 ns is exceeded at 3 pins, 0.80 to
+  0.83 ns, within the kit's limit of 2.5 ns. Their drivers, two
+  ``sg13g2_a22oi_1`` and an ``sg13g2_nand3_1``, come in no larger size in
+  the kit, so the last stage can't size them up, and a buffer on their
+  loads would change the netlist.
+- The route check extracts both corners at nominal RC, so its slow arrivals
+  read 0.03 to 0.08 ns earlier than the flow's report at 1.12 times the
+  capacitance, which sign-off also uses. Both meet the targets.
+- The Metal2 patch of ``flow/drc_patch.txt`` is tied to one net and place.
+  A change of netlist or placement makes its row stale, which stops the last
+  stage; the router's jogs of a few nm off a via's track, which caused the
+  marker, remain in 737 nets of run r25 without breaking a rule.
 - The Liberty views carry no power data, so doc/integration.rst gives the
   measured power by mode and corner. The capture cycle of scan is not timed
   at speed.
-- The rtl check rests 2 compare points of the base (``u_ring_node.req_cmd[2]``
-  and ``[3]``) and 3 of the revision on random cycles rather than a proof.
-  The check guesses those two bits constant, since the ring node only ever
-  loads command 1 or 2 into ``req_cmd``, and a constant on a flop without a
-  reset can't be proved, because it holds only if the flop starts so. The
-  register has no reset by design, since the core side may still read it
-  while the ring is in reset. Removing the duplicate registers that
+- The rtl check rests 2 compare points of each revision
+  (``u_ring_node.req_cmd[2]`` and ``[3]``) on random cycles rather than a
+  proof. The check guesses those two bits constant, since the ring node only
+  ever loads command 1 or 2 into ``req_cmd``, and a constant on a flop
+  without a reset can't be proved, because it holds only if the flop starts
+  so. The register has no reset by design, since the core side may still
+  read it while the ring is in reset. Removing the duplicate registers that
   synthesis merges (``u_rex.row`` bits and ``decode_*_buffer``) made the
   check prove both, but left ``u_chan_b.acs_dec[13]`` undecided instead and
   would change the netlist, so it was not taken.
 
-Found in the review of release 1.0 and fixed here: the route check now
-holds the arrivals of ``clk`` to the plan's targets and fails release 1.0;
-the revision's frozen list names each cell that the ECO removes or moves
-(:doc:`../eco/README`); the README's picture is 270 KB; and
+Found in the review of release 1.0 and fixed: the route check holds the
+arrivals of ``clk`` to the plan's targets and fails release 1.0; the
+revision's frozen list names each cell that the ECO removes or moves
+(:doc:`../eco/README`); the README's picture is a few hundred KB; and
 doc/integration.rst gives the measured power.
 
-For a later RTL release: the power table of :doc:`../runs/r18_clock_trace`
-puts 31.4 mW in the 5,482 registers, most of it in their clock pins. The 40
+For a later RTL release: the power table of :doc:`../runs/r27_release`
+puts 31.36 mW in the 5,482 registers, most of it in their clock pins. The 40
 ungated flops on ``clk`` and the 1,107 ungated flops under each channel's
 gate, the path metrics among them, clock every cycle. Finer clock gating of
 the registers that hold their value would cut that share, but changes the

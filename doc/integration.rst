@@ -8,12 +8,10 @@ TopMetal1 straps. You place it as a macro, connect both heads' front end and
 formatter at the south edge, the register ring and the test controller at the
 west edge, and run your TopMetal2 supply grid across it. The ports and
 registers are specified in :doc:`interface` and the function in :doc:`plan`.
-The block delivered is release 1.0 (run r17). The power and the test ports'
-arcs on this page are that run's. The other figures come from the base
-revision's run r15, which has the same pins, pin order and chains, and whose
-Liberty views differ from those of run r17 by at most 13 ps on any value
-(compared line by line, at each corner), since the last stage of run r17
-adds 8 clock buffers in ``u_chan_a``.
+The block delivered is release 1.1 (run r27, commit 747d0b5). The power,
+the clock arrival, the test ports' arcs and the scan chain lengths on this
+page are that run's. The pin order comes from run r15, whose pins are the
+same.
 
 What you provide
 ----------------
@@ -59,7 +57,7 @@ their release needs no timing relation to either clock in functional use.
 The port budgets below are those of ``constraints/rdc.sdc``. Each external
 delay counts from the mean arrival of the port's clock at the block's
 registers, not from the clock pin. At the slow corner a rising edge of
-``clk`` reaches the registers 2.35 to 2.96 ns after the pin, as the clock
+``clk`` reaches the registers 1.26 to 1.83 ns after the pin, as the clock
 pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in the Liberty
 views give.
 
@@ -111,7 +109,7 @@ Power
 
 The Liberty views hold no power data, so take the block's power from the
 table below. It was measured by ``scripts/power_modes.tcl`` on the base's
-final database of run r17 (commit ca0dd70), with each corner's own cells, SRAM
+final database of run r27 (commit 747d0b5), with each corner's own cells, SRAM
 views and parasitics. In functional use ``clk`` runs at 7.04 ns and
 ``ring_clk`` at 40 ns, with the switching activity of sign-off's gate-level
 simulation of the workload bench, which decodes both heads at full rate. The
@@ -133,52 +131,52 @@ glitch power is not included.
      - leakage (mW)
    * - func
      - slow
-     - 60.66
-     - 15.25
-     - 26.79
-     - 14.51
+     - 54.84
+     - 9.42
+     - 26.69
+     - 14.62
      - 4.11
-     - 0.055
+     - 0.052
    * - func
      - typ
-     - 73.04
-     - 19.01
-     - 31.41
-     - 17.72
+     - 65.64
+     - 11.51
+     - 31.36
+     - 17.86
      - 4.90
-     - 0.012
+     - 0.011
    * - func
      - fast
-     - 89.35
-     - 23.51
-     - 37.98
-     - 21.52
+     - 79.99
+     - 13.93
+     - 38.03
+     - 21.70
      - 6.34
-     - 0.027
+     - 0.025
    * - shift
      - slow
-     - 24.51
-     - 3.76
-     - 9.69
-     - 9.42
+     - 23.01
+     - 2.38
+     - 9.68
+     - 9.32
      - 1.63
-     - 0.055
+     - 0.052
    * - shift
      - typ
-     - 29.26
-     - 4.67
-     - 11.14
-     - 11.49
+     - 27.37
+     - 2.89
+     - 11.13
+     - 11.38
      - 1.96
-     - 0.012
+     - 0.011
    * - shift
      - fast
-     - 35.82
-     - 5.76
-     - 13.51
-     - 13.95
+     - 33.45
+     - 3.48
+     - 13.54
+     - 13.84
      - 2.59
-     - 0.027
+     - 0.026
 
 The clock network is every buffer and clock gate whose output carries a
 clock, and the registers are the 5,482 scan flops. The total is the sum of
@@ -204,7 +202,7 @@ activity of its sign-off run:
 
 .. code-block:: shell
 
-   POWER_RUN=r17 POWER_ODB=build/rdc/final.odb \
+   POWER_RUN=r27 POWER_ODB=build/rdc/final.odb \
      POWER_SPEF_SLOW=build/rdc/final_slow.spef \
      POWER_SPEF_FAST=build/rdc/final_fast.spef \
      POWER_SPEF_TYP=build/signoff/rdc/parasitics/typ_1p20V_25C.spef \
@@ -242,7 +240,7 @@ flops are on the last chain, which shifts on ``ring_clk``.
 
    * - chains
      - clock
-     - flops per chain (r15)
+     - flops per chain (r27)
    * - 0 to 10
      - ``clk``
      - 484 or 485
@@ -347,7 +345,7 @@ unchecked there. ``scripts/check_liberty.py`` fails a view in which an input
 other than a clock has no setup arc, a test input has no hold arc or an output
 has no clock-to-output arc.
 
-The test ports' arcs of run r17 (release 1.0), at the slow and fast corners,
+The test ports' arcs of run r27 (release 1.1), at the slow and fast corners,
 with the clock-to-output at the smallest load (1 fF), as
 ``scripts/view_arcs.py build/rdc/views/rdc_slow.lib build/rdc/views/rdc_fast.lib``
 writes them:
@@ -362,44 +360,44 @@ writes them:
      - clock to output, slow / fast (ns)
    * - ``scan_en``
      - ``clk``
-     - 3.546 / 1.245
-     - 1.032 / 0.558
+     - 4.148 / 1.357
+     - 0.282 / 0.215
      -
    * - ``scan_en``
      - ``ring_clk``
-     - 4.935 / 1.738
-     - -2.715 / -0.865
+     - 4.216 / 1.468
+     - -1.702 / -0.556
      -
    * - ``test_mode``
      - ``clk``
-     - 2.931 / 0.891
-     - 1.339 / 0.709
+     - 3.514 / 1.175
+     - 0.196 / 0.131
      -
    * - ``test_mode``
      - ``ring_clk``
-     - 4.355 / 1.525
-     - -1.021 / -0.362
+     - 4.264 / 1.557
+     - -0.822 / -0.316
      -
    * - ``scan_in[0]`` to ``scan_in[10]``, worst
      - ``clk``
-     - -1.447 / -0.643
-     - 2.086 / 0.896
+     - -0.516 / -0.258
+     - 1.204 / 0.541
      -
    * - ``scan_in[11]``
      - ``ring_clk``
-     - -0.175 / -0.106
-     - 0.287 / 0.145
+     - -0.195 / -0.090
+     - 0.304 / 0.129
      -
    * - ``scan_out[0]`` to ``scan_out[10]``, worst
      - ``clk``
      -
      -
-     - 3.628 / 1.536
+     - 2.668 / 1.139
    * - ``scan_out[11]``
      - ``ring_clk``
      -
      -
-     - 1.414 / 0.583
+     - 1.536 / 0.597
 
 Revisions
 ---------

@@ -604,7 +604,9 @@ Setup is repaired three times on estimates. Placement repairs to zero slack
 with ideal clocks. After global routing, setup is repaired to a margin of
 0.15 ns on the guides' parasitics, which read above extraction on average
 (1.23 in the median) but up to 15% low on long nets before Metal5 was
-corrected, so that detailed routing starts with timing nearly met. The
+corrected, so that detailed routing starts with timing nearly met. That
+repair runs in up to five rounds, each repairing what the legalization of the
+last one moved, until a round ends with setup met. The
 routed database is then extracted, and the last stage repairs what misses
 there: an SRAM output over its load limit gets a buffer, hold below zero gets
 hold buffers, and setup is sized with every other cell locked. A resized cell
@@ -613,22 +615,19 @@ that only the resized cells' nets are rerouted. Sizing that let legalization
 move neighbours made the routed database worse, because the reroute moved the
 worst path by more than sizing gained (run r15: -0.127 ns routed, -0.385 ns
 after 548 nets were rerouted, against -0.047 ns with the cells held in place).
-
-What sizing leaves is closed by useful skew. The path-metric registers of
-the add-compare-select capture their own results a cycle later, and after
-sizing the worst of them were clocked 0.07 to 0.11 ns earlier than the
-registers that launch into them, while the paths that they launch had 0.24 ns
-or more to spare. The last stage therefore delays the leaf of a register that
-captures a failing path by an ``sg13g2_buf_1`` ahead of the leaf buffer
-(``skew_delay_*``, about 0.1 ns at the slow corner), at most two deep. It
-does so only while every sink of that leaf keeps 0.05 ns on the paths that it
-launches and on hold at its data, scan and enable pins in both modes. A
-buffer whose leaf loses that margin once it is timed is taken out again.
-In run r17, 8 buffers on 5 leaves of ``u_chan_a``'s trellis clock took
-setup from -0.047 to +0.012 ns, with 14 nets rerouted.
 The ECO rounds of ``flow/eco.tcl``, which repaired on the placement estimate
 to a margin of 0.3 ns and then sized on extracted parasitics, are off for the
 same reason.
+
+Release 1.0 closed what sizing left by useful skew: the last stage delayed
+the leaves of path-metric registers that captured failing paths by an
+``sg13g2_buf_1`` ahead of the leaf buffer, while every sink of the leaf kept
+0.05 ns on what it launched and on hold. In run r17, 8 buffers on 5 leaves of
+``u_chan_a``'s trellis clock took setup from -0.047 to +0.012 ns. With the
+clock tree of fanout 8 (below), every cell padded by one site in global
+placement, and the global-route repair in rounds, sizing alone took setup
+from -0.033 to +0.140 ns in run r25, so that step was removed
+(:doc:`../runs/r27_release`).
 
 Clock tree
 ----------

@@ -119,4 +119,6 @@ no entry names fails ``placement`` or ``clock_tree``. On the release-1.0
 databases, a gate moved by 2.88 um in a copy of the revision failed
 ``placement`` with the list, and passed with the former wildcards. In run
 r22 the ECO listed 37 removed gates, 34 moved gates and 12 new flops, and
-the frozen check passed with them.
+the frozen check passed with them. In run r27 (release 1.1) it listed 36
+removed gates, 18 moved gates and 12 new flops, and the frozen check passed
+again (unchanged_LINE).

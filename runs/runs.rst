@@ -180,12 +180,44 @@ this table.
      - 0 markers, LVS clean; sign-off fails slack only
      - 41,670 synthesized, 52,209 placed
      - 780,089
+   * - :doc:`r27_release`
+     - fresh clone at 2488e56 (run r23)
+     - ``make signoff``, stopped in detailed routing
+     - -0.042 at global route
+     - -0.062
+     - +0.037 fast
+     - 0 after global route
+     - not routed
+     - 41,670 synthesized
+     - not measured
+   * - :doc:`r27_release`
+     - fresh clone at 41b4d6a (run r25)
+     - ``make signoff``, both revisions with full sign-off
+     - +0.140
+     - 0
+     - +0.022 fast
+     - 0 after detailed route
+     - 1 M2.b marker, LVS clean; sign-off fails drc only
+     - 41,670 synthesized, 52,314 placed
+     - 782,954
+   * - :doc:`r27_release`
+     - fresh clone at 747d0b5 (run r27)
+     - ``make signoff``, both revisions with full sign-off
+     - +0.140
+     - 0
+     - +0.022 fast
+     - 0 after detailed route
+     - 0 markers, LVS clean; SIGNOFF PASS
+     - 41,670 synthesized, 52,314 placed
+     - 782,954
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
 parasitic estimates are compared with extraction on the r09 database in
 :doc:`r12_rc_correlation`. ``runs/signoff.csv`` is written by
 ``signoff run signoff/rdc.toml --record`` and
-``signoff run signoff/rdc_eco.toml --record`` (run r17), and the
-sign-off's record check compares later runs with it. The clock tree of
-release 1.0 is traced in :doc:`r18_clock_trace`.
+``signoff run signoff/rdc_eco.toml --record``, as ``make signoff`` runs
+them (now run r27, release 1.1; before it run r17), and the sign-off's
+record check compares later runs with it. The clock tree of release 1.0 is
+traced in :doc:`r18_clock_trace`, and that of release 1.1 in
+:doc:`r27_release`.

@@ -17,7 +17,7 @@ The defect-hold revision freezes adaptation and table write-back for 0 to 15
 cycles after a defect, set by `CTRL[11:8]`, and is made by a patch in `eco/`
 and an ECO on the base's routed database.
 
-![Routed layout of the base revision, run r17](runs/r17_route.png)
+![Routed layout of the base revision, run r27](runs/r27_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -28,70 +28,62 @@ are in [doc/integration.rst](doc/integration.rst), and the closure note is
 
 ## Status
 
-**Release 1.0 is the signed-off release**: commit ca0dd70, built by
-`make signoff` in a fresh clone (run r17,
-[runs/r17_release.rst](runs/r17_release.rst)). Both revisions gave SIGNOFF
-PASS under the limits of that time, and the figures below are that run's.
-The locked limits have since gained two goals at the typical corner with the
-workload, at most 13 mW in the clock network and 68 mW in all. Release 1.0
-draws 19.01 and 73.04 mW, so both goals stand open in `tb/pending`.
-Under the current lock, `signoff run signoff/rdc.toml` from commit 6305d7f
-(with the current `tb/pending`) on run r17's base database gives SIGNOFF OPEN: 29 checks pass and
-only the goals are open. The revision's run was not repeated, because its
-build has no frozen list (see Open items).
+**Release 1.1 is the signed-off release**: commit 747d0b5, built by one
+`make signoff` in a fresh clone with an empty build folder, run from end to
+end at that commit (run r27, [runs/r27_release.rst](runs/r27_release.rst)).
+Both revisions gave SIGNOFF PASS (`rdc`: 29 checks passed, `rdc_eco`:
+30), with the lock compared, and every own check passed. It replaces the
+tool's H-tree with the flow's own clock tree of fanout 8
+([doc/plan.rst](doc/plan.rst), Clock tree): 904 buffers in place of 1,599,
+8 stages to every register in place of up to 28, and no useful-skew
+buffers. The clock network draws 11.51 mW against the goal of 13 mW and
+release 1.0's 19.01, and the block 65.64 mW against 68 and 73.04, at the
+typical corner with the workload. `tb/pending` holds no open item.
 
-**Release 1.1 is not reached.** The flow now builds its own clock tree of
-fanout 8 in place of the tool's H-tree ([doc/plan.rst](doc/plan.rst), Clock
-tree). In run r22 (commit ae31a62, `make signoff` from end to end in a fresh
-clone) it met both power goals, with 10.97 mW in the clock network and
-64.73 mW in all, and cut the tree of `clk` from 1,599 to 902 buffers and
-its depth from 28 to 10 cells. But the base missed setup at the slow corner
-by 0.603 ns after its last stage, on the trellis path metrics of
-`u_chan_a`, as run r18 did by 0.302 ns, and the revision made on it by
-0.404 ns. Slack was the only sign-off check that failed in either, and the
-route check failed its spread target (0.643 ns)
-([runs/r22_clock_tree.rst](runs/r22_clock_tree.rst)). The current commit
-has not been run. It differs from run r22 only in its last stage, which no
-longer buffers weak gates, and that stage had reached -0.389 ns in run r22
-before the buffers, so its base is expected to miss setup too.
+**Release 1.0** is commit ca0dd70 (run r17,
+[runs/r17_release.rst](runs/r17_release.rst)), signed off under the limits of
+its time. It misses the two power goals that the limits have since gained.
 
 ## Targets and results
 
-The figures come from run r17: `make signoff` in a fresh clone with an empty
-build folder, whose last stage is that of commit afe3d2c and whose revision
-was made again with the ECO stage of 68e8946 (see
-[runs/r17_release.rst](runs/r17_release.rst)), and the recorded runs
+The figures come from run r27: one `make signoff` at commit 747d0b5 in a
+fresh clone with an empty build folder, with the sign-off runs
 `signoff run signoff/rdc.toml --record` and
 `signoff run signoff/rdc_eco.toml -D eco=build/rdc_hold -D base=build/rdc --record`
-on the same databases, with the project's own checks.
+that it makes, and the project's own checks
+([runs/r27_release.rst](runs/r27_release.rst)).
 
-| target | required | base, run r17 | defect hold, run r17 |
+| target | required | base, run r27 | defect hold, run r27 |
 |---|---|---|---|
-| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.012 / +2.284 / +2.934 ns | +0.049 / +2.233 / +2.899 ns |
-| hold, func, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.079 / +0.042 / +0.030 ns |
-| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +1.904 / +4.015 / +5.202 ns | +1.756 / +3.921 / +5.139 ns |
-| hold, shift, slow / typical / fast | slack >= 0 | +0.053 / +0.026 / +0.020 ns | +0.079 / +0.042 / +0.030 ns |
+| setup, func, slow / typical / fast | slack >= 0 at 7.04 ns | +0.140 / +2.330 / +2.969 ns | +0.112 / +2.321 / +2.966 ns |
+| hold, func, slow / typical / fast | slack >= 0 | +0.136 / +0.074 / +0.022 ns | +0.134 / +0.073 / +0.026 ns |
+| setup, shift, slow / typical / fast | slack >= 0 at 50 ns | +2.132 / +4.137 / +5.269 ns | +2.079 / +4.107 / +5.253 ns |
+| hold, shift, slow / typical / fast | slack >= 0 | +0.136 / +0.074 / +0.022 ns | +0.134 / +0.073 / +0.026 ns |
 | ring clock | 40 ns | met in both modes | met in both modes |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS clean | 0 markers of 862 rules, LVS clean |
 | antennas, router violations | none | none, 0 | none, 0 |
-| static IR drop | 3% per rail | 0.106% at the SoC feed points | 0.106% |
-| power, typical, workload | at most 68 mW (goal) | 73.04 mW, open | 73.1 mW, open |
-| clock network power, typical, workload | at most 13 mW (goal) | 19.01 mW, open | 19.0 mW, open |
-| slew, capacitance, fanout | Liberty limits | none over; worst SRAM load 6.691 fF | none over |
-| clock latency and skew at slow, port skew, slew at typical | port skew 0.5 ns, slew 150 ps | 2.88 ns, 0.61 ns, 0.18 ns, 130 ps | 2.89 ns, 0.64 ns, 0.17 ns, 130 ps |
-| latest register arrival of `clk` and its spread at slow (route check) | 2.2 ns and 0.6 ns (doc/plan.rst) | 3.075 ns and 0.597 ns, open | not measured |
+| static IR drop | 3% per rail | 0.177% at the SoC feed points | 0.177% |
+| power, typical, workload | at most 68 mW (goal) | 65.64 mW | 65.72 mW |
+| clock network power, typical, workload | at most 13 mW (goal) | 11.51 mW | 11.53 mW |
+| slew, capacitance, fanout | Liberty limits | none over; worst SRAM load 6.906 fF | none over |
+| clock latency and skew at slow, port skew, slew at typical | port skew 0.5 ns, slew 150 ps | 1.63 ns, 0.56 ns, 0.21 ns, 97 ps | 1.61 ns, 0.54 ns, 0.21 ns, 95 ps |
+| latest register arrival of `clk` and its spread at slow (route check) | 2.2 ns and 0.6 ns (doc/plan.rst) | 1.799 ns and 0.517 ns | 1.773 ns and 0.495 ns |
 | throughput | 284 Mb/s | 284.09 Mb/s (bench `workload`) | 284.09 Mb/s |
 | adaptation latency | at most 20 cycles | 18 cycles (bench `latency`) | 18 cycles |
 | line and branch coverage | 90% | 99.5%, 98.8% | 99.5%, 98.8% |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | outline | about 1.8:1, long edge south | core 2162.88 x 1205.82 um (1.794) | the base's (frozen) |
-| size | about 32,000 cells | 41,670 synthesized, 52,890 placed | 41,549 synthesized, 53,108 placed |
-| cell area after routing |  | 805,260 um2, 56.1% of the core | 808,205 um2, 56.2% |
-| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 27 moved (0.051%), 253 added |
+| size | about 32,000 cells | 41,670 synthesized, 52,314 placed | 41,549 synthesized, 52,528 placed |
+| cell area after routing |  | 782,954 um2, 55.3% of the core | 785,784 um2, 55.4% |
+| ECO cells moved, added | at most 2% moved; goal of 350 added |  | 18 moved (0.034%), 243 added |
 | frozen pins, outline, placement, clock tree | unchanged |  | unchanged |
-| equivalence to the RTL (equiv, rtl) | proved | pass, 2 of 18,723 rtl points by 20,000 random cycles | pass, 3 of 18,759 by random cycles |
+| equivalence to the RTL (equiv, rtl) | proved | pass, 2 of 18,723 rtl points by 20,000 random cycles | pass, 2 of 18,759 by random cycles |
 | global-route overflow between SRAMs, markers at SRAM pins | none | 0 in 17 channels and 12 rings; 0 of 3,368 pin shapes | the same |
 | scan shift, four-state reset check | pass | all 12 chains shift; no control output unknown | all 12 chains shift; no control output unknown |
+
+Release 1.0 (run r17, commit ca0dd70) had setup +0.012 ns, 73.04 mW and
+19.01 mW in the clock network, and a latest arrival of `clk` of 3.075 ns;
+its figures are in [runs/r17_release.rst](runs/r17_release.rst).
 
 ## Building and testing
 
@@ -127,10 +119,11 @@ route check and clock trace, and then
 `signoff run signoff/rdc_eco.toml --record`. Both sign-off runs write their
 figures to `runs/signoff.csv`, which the record check of later runs compares
 with. The command lists every step that failed.
-In run r22 the base took 52 minutes to GDS, with 8 threads for routing and
-the last stage and 4 for the other stages, its views and own checks 3
-minutes, and its sign-off run 26 minutes beside the ECO. The whole command
-took 2 hours 51 minutes in run r17, so it runs outside CI.
+In run r27 the base took 48 minutes to GDS, with 8 threads for routing and
+the last stage and 4 for the other stages, its views and own checks about
+3 minutes. Its sign-off run, whose DRC took 25 minutes, ran beside the
+ECO, which took 30.
+The whole command took 1 hour 54 minutes, so it runs outside CI.
 
 | own check | what it measures | command |
 |---|---|---|
@@ -178,7 +171,7 @@ points in `signoff/rdc.toml` from `build/rdc/final.def`.
 
 ## Open items
 
-Done since release 1.0:
+Done for release 1.1:
 
 - The clock tree of release 1.0 is traced from the port to every sink, with
   the power by group (runs/r18_clock_trace.rst, `make clock-trace`). About
@@ -187,10 +180,12 @@ Done since release 1.0:
 - doc/plan.rst derives the tree from the sink count at fanout 8, with its
   targets: latest register arrival of `clk` at most 2.2 ns at slow, spread
   at most 0.6 ns, SRAMs within 0.2 ns of their registers, and about 11 mW.
-- The flow builds that tree (`flow/cts.tcl`). In run r22 it has 902
-  buffers, 8 stages to every flop before the last stage, 10.97 mW in the
-  clock network and 64.73 mW in all, and its SRAMs lie within 0.06 ns of
-  their registers.
+- The flow builds that tree (`flow/cts.tcl`), and release 1.1 meets every
+  target of it (runs/r27_release.rst).
+- Setup, which no run of the new tree had met, is met at the cause of its
+  loss: cells padded in global placement, and repair on the global routes
+  in rounds. The last stage's useful skew is no longer needed and was
+  removed.
 - The route check holds the arrivals of `clk` to the plan's targets and
   fails release 1.0, whose latest arrival is 3.075 ns. Its timer latency
   lines, which count the derates, are printed as measurements.
@@ -201,42 +196,39 @@ Done since release 1.0:
 - The last stage sizes up the drivers of pins over the flow's slew target.
 - doc/integration.rst gives the block's power by mode and corner
   (`scripts/power_modes.tcl`), since the Liberty views carry none.
-- The README's picture is 270 KB (`make picture`).
+- The README's picture is a few hundred KB (`make picture`).
 - `make signoff` records both sign-off runs, which the record check needs
   after a change of layout, and runs the base's beside the ECO.
 
 Open:
 
-- Release 1.1 is not reached. The flow's tree misses setup after routing:
-  -0.302 ns in run r18 and -0.603 ns in run r22, on `u_chan_a`'s trellis
-  path metrics, whose data path came out 0.3 to 0.5 ns slower than in run
-  r17 with the same placement, although it was as fast as in r17 at the
-  clock tree stage. Sizing in place and useful skew could not
-  recover it, and buffering the weak gates on those paths made it worse
-  (runs/r22_clock_tree.rst). A `make signoff` at the current commit builds
-  that base.
-- Release 1.0 misses the two power goals (19.01 against 13 mW, 73.04
-  against 68 mW) and the route check's arrival target (3.075 against
-  2.2 ns). They stand in `tb/pending`.
-- With the flow's tree the last stage's useful skew takes the spread of
-  `clk` to 0.64 ns, over the derived 0.6 ns, which does not allow for it.
 - The flow's own slew target of 0.8 ns (the kit allows 2.5 ns) is exceeded
-  at 43 pins of release 1.0, worst 0.93 ns. The new driver sizing left 6
-  of 14 drivers in run r22.
-- Setup of release 1.0 has +0.012 ns to spare in the base, at
-  `u_chan_a.pm[42]`, and +0.049 ns in the revision.
+  at 3 pins of release 1.1, 0.80 to 0.83 ns, driven by an `sg13g2_a22oi_1`
+  (two) and an `sg13g2_nand3_1`, which the kit has in no larger size. A
+  buffer on their loads would clear them and change the netlist, so it was
+  not added.
+- The route check extracts the slow corner at nominal RC, where the flow
+  and sign-off take 1.12 times the capacitance, so its slow arrivals read
+  about 0.03 to 0.08 ns early. The flow's own report at 1.12 times
+  (1.316 to 1.878 ns, spread 0.562 ns) meets the targets as well.
+- One DRC marker of run r25 is closed by a Metal2 patch named in
+  `flow/drc_patch.txt`. It is tied to that net and place: a change of
+  netlist or placement makes the row stale, which stops the last stage,
+  and the cause, a wire that the router sets 5 nm off its via's track,
+  remains in 737 nets, where it broke no rule.
 - The Liberty views carry no power data, and a capture cycle (`scan_en` low,
   `test_mode` high) is not timed at speed.
 - The cell count is 1.30 times the planned 32,000, with the area on plan
   (runs/r01).
 - The rtl check rests 2 of 18,723 compare points of the base
-  (`u_ring_node.req_cmd[2]` and `[3]`) and 3 of 18,759 of the revision on
+  (`u_ring_node.req_cmd[2]` and `[3]`) and 2 of 18,759 of the revision on
   20,000 random cycles rather than a proof. The check guesses those bits
   constant, which it can't prove for a flop without a reset, and the
   register has none by design (doc/closure.rst).
 - Five mutants survive in both revisions (13, 15 and 21 of all modules, 98 or
   99 and 102 or 103 of the control logic). runs/r10 gives the reason why each
   is invisible at the ports in a zero-delay simulation.
-- The revision's frozen list passed in run r22's revision (71 changes named
-  in placement, 12 in the clock tree), whose base misses setup, and on the
-  release-1.0 pair in scratch runs. No revision with it has been signed off.
+- For a later RTL release: the registers draw 31.36 mW of the 65.64, most of
+  it in their clock pins, and the path metrics and other registers that
+  hold their value are clocked every cycle. Finer clock gating would cut
+  that share (doc/closure.rst).
