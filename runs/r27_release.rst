@@ -1,5 +1,5 @@
 Release 1.1: the fanout-8 tree closed, runs r23 to r27
-=====================================================
+======================================================
 
 Release 1.1 puts the flow's clock tree of fanout 8 (:doc:`r22_clock_tree`,
 and :doc:`../doc/plan`, Clock tree) into a signed-off database. Run r22 had
