@@ -22,11 +22,12 @@ export QT_QPA_PLATFORM := offscreen
 RTL := rtl/rdc_pkg.sv $(sort $(filter-out rtl/rdc_pkg.sv,$(wildcard rtl/*.sv)))
 SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place chains cts route eco finish fix gds clean FORCE
+.PHONY: all synth floorplan spares place chains cts route eco finish fix gds clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_5_pdn.odb
+spares: $(BUILD)/2_6_spares.odb
 place: $(BUILD)/reports/check_floorplan.rpt
 chains: $(BUILD)/4_1_chains.odb
 cts: $(BUILD)/4_2_cts.odb
@@ -93,25 +94,53 @@ $(STAMPS)/pdn.sha: $(BUILD)/2_4_scan.odb FORCE
 $(BUILD)/2_5_pdn.odb: $(STAMPS)/pdn.sha
 	$(call run,$(OPENROAD) -no_splash -exit flow/pdn.tcl,pdn)
 
+# Spare cell groups, fixed before placement
+$(STAMPS)/spares.sha: $(BUILD)/2_5_pdn.odb FORCE
+	$(call stamp,flow/spares.tcl flow/place.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/2_5_pdn.odb,TIMING_DRIVEN=$(TIMING_DRIVEN))
+
+$(BUILD)/2_6_spares.odb: $(STAMPS)/spares.sha
+	$(call run,$(OPENROAD) -no_splash -exit flow/spares.tcl,spares)
+
 # Placement and the floorplan check
-$(STAMPS)/place.sha: $(BUILD)/2_5_pdn.odb FORCE
-	$(call stamp,flow/place.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/2_5_pdn.odb,TIMING_DRIVEN=$(TIMING_DRIVEN))
+$(STAMPS)/place.sha: $(BUILD)/2_6_spares.odb FORCE
+	$(call stamp,flow/place.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/2_6_spares.odb,TIMING_DRIVEN=$(TIMING_DRIVEN))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(call run,$(OPENROAD) -no_splash -exit flow/place.tcl,place)
 
-$(STAMPS)/check.sha: $(BUILD)/3_place.odb $(BUILD)/2_4_scan.odb FORCE
-	$(call stamp,scripts/check_floorplan.tcl $(SETUP) $(BUILD)/3_place.odb $(BUILD)/2_4_scan.odb)
+$(STAMPS)/check.sha: $(BUILD)/3_place.odb $(BUILD)/2_4_scan.odb $(BUILD)/4_2_cts.odb FORCE
+	$(call stamp,scripts/check_floorplan.tcl $(SETUP) $(BUILD)/3_place.odb $(BUILD)/2_4_scan.odb $(BUILD)/4_2_cts.odb)
 
 $(BUILD)/reports/check_floorplan.rpt: $(STAMPS)/check.sha
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $@
 
-# Scan chains on the placed database, once the floorplan check has passed
+# Each fault of tests/cases/spare_faults.tcl, planted in the placed database
+# or the one after the tree, must fail its check
+SPARE_FAULTS := tie_overloaded:spare_ties:PLACED group_in_ring_area:spare_places:PLACED \
+  flop_ring_reset:spare_flops:TREE flop_gated_clock:spare_flops:TREE
+
+.PHONY: floorplan-check-faults
+floorplan-check-faults: $(BUILD)/reports/check_floorplan.rpt
+	@mkdir -p $(BUILD)/faults
+	@failed=""; \
+	for entry in $(SPARE_FAULTS); do \
+	  IFS=: read fault check stage <<< "$$entry"; out=$(BUILD)/faults/$$fault; \
+	  source=$$([ $$stage = PLACED ] && echo $(BUILD)/3_place.odb || echo $(BUILD)/4_2_cts.odb); \
+	  echo "Fault $$fault, expecting $$check to fail"; \
+	  SPARE_FAULT=$$fault SPARE_DB_IN=$$source SPARE_DB_OUT=$$out.odb \
+	    $(OPENROAD) -no_splash -exit tests/cases/spare_faults.tcl > $$out.log 2>&1 || { echo "  could not plant it, see $$out.log"; failed="$$failed $$fault"; continue; }; \
+	  env $${stage}_DB=$$out.odb $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$out.rpt 2>&1 && { echo "  the checks passed"; failed="$$failed $$fault"; continue; }; \
+	  grep "^FAIL $$check " $$out.rpt || { echo "  $$check did not fail, see $$out.rpt"; failed="$$failed $$fault"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Faults not caught:$$failed"; exit 1; fi; \
+	echo "Every fault was caught"
+
+# Scan chains on the placed database
 $(STAMPS)/chains.sha: $(BUILD)/3_place.odb FORCE
 	$(call stamp,flow/chains.tcl $(SETUP) $(BUILD)/3_place.odb)
 
-$(BUILD)/4_1_chains.odb: $(STAMPS)/chains.sha | $(BUILD)/reports/check_floorplan.rpt
+$(BUILD)/4_1_chains.odb: $(STAMPS)/chains.sha
 	$(call run,$(OPENROAD) -no_splash -exit flow/chains.tcl,chains)
 
 # Clock tree and timing repair
@@ -244,7 +273,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci function early
-ci: function eco-bench place early pin-table-test
+ci: function eco-bench place floorplan-check-faults early pin-table-test
 
 function:
 	$(SIGNOFF) run signoff/rdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function

@@ -699,6 +699,112 @@ constraints are not counted as skew. The two channels exchange no data, so
 the spread that matters for setup and hold is the one inside a channel, the
 register file and the ring node, which the whole-clock figure bounds.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that a change made after
+the base layers are fixed (the defect-hold revision first) needs Metal1 to
+Metal5 and their vias only. ``flow/spares.tcl`` adds them to the netlist
+after the power grid and before placement, as fixed cells in groups named
+``spare_<n>``, each cell named ``spare_<n>_<cell>_<k>`` after its master
+without the ``sg13g2_`` prefix. The RTL does not change.
+
+A grid group holds the cells that a small fix is made of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's own scan flop with reset
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - general logic
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion and a little drive
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``
+     - 1 each
+     - counters, enables and selects
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_tielo``
+     - 4
+     - ties
+
+That is 20 cells and 296 um2, 16 of them usable. The kit's fanout limit of 8
+binds the ties too, and the 29 spare inputs of a group need four. Every
+spare output is left open.
+
+A unit group sits beside each place that the defect-hold change touches.
+Its mix comes from the revision's new logic synthesized onto the spare types
+alone, with half as many again of each type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - new logic there
+     - spare mix
+   * - input stage of each channel (``input_a``, ``input_b``)
+     - 4 flops, 9 ``nand2``, 7 ``nor2``, 6 ``inv_2``, 5 ``o21ai``, 4
+       ``a21oi``, 3 ``xor2``, with the hold selects folded in
+     - 6 flops, 14 ``nand2``, 11 ``nor2``, 9 ``inv_2``, 8 ``o21ai``, 6
+       ``a21oi``, 5 ``xor2``, and 6 ``mux2`` for selects kept apart, one
+       ``buf_4`` and one delay cell
+   * - register file (``regs``)
+     - 4 flops, 4 ``mux2``, 4 ``a21oi`` and 4 ``inv_2`` for the field and its
+       read-back
+     - 6 of each, 3 ``nand2`` and 3 ``nor2`` for decoding, one ``buf_4`` and
+       one delay cell
+   * - table manager and level update of each channel (``tables_a``,
+       ``tables_b``, ``lms_a``, ``lms_b``)
+     - rewiring and at most one gate
+     - the grid mix without its flops
+
+Each group has a ``tielo`` for every eight of its spare inputs, so the input
+stage groups hold 85 cells and 18 ties. The unit groups are placed at the
+centroid of their unit's registers in a trial placement, which is the
+placement script itself stopped after global placement. Grid groups lie on a
+pitch of 180 x 172 um over the datapath rows of both halves, 46 in all. No
+group lies in the ring node's box, in a macro halo, in a blockage or above
+the lowest macro, which keeps the survivor channels and the gaps between
+SRAMs free.
+
+A spare flop is a working scan flop in the base. Its clock pin is a sink of
+an ordinary leaf of ``clk``, with no clock gate above it, its reset is the
+synchronized core reset whatever its neighbours use, its scan pins are on a
+chain in placement order, and only its D pin is tied. A register that it
+replaces in a unit behind a clock gate therefore needs a select that holds
+its value (D from Q).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - groups
+     - 7 unit and 46 grid
+   * - spare cells
+     - 1,202, of which 110 flops and 244 ties
+   * - spare area
+     - 17,195 um2
+   * - utilization at the start (target 52% within one point)
+     - 52.56% with spares, 51.90% without
+   * - expected clock power of the spare flops
+     - about 1.1 mW (about 10 uW for each flop with its share of the tree)
+
+The two power goals (13 mW for the clock network, 68 mW in all) keep that
+margin over release 1.1 (11.51 and 65.64 mW).
+
 Defect-hold revision
 --------------------
 

@@ -1,7 +1,9 @@
 # Ankaa-RDC placement
 
 source flow/setup.tcl
-read_db $build_dir/2_5_pdn.odb
+# A trial placement for flow/spares.tcl starts before the spare cells
+set trial [info exists ::env(TRIAL_PLACES)]
+read_db [expr {$trial ? "$build_dir/2_5_pdn.odb" : "$build_dir/2_6_spares.odb"}]
 set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use
@@ -39,6 +41,19 @@ if {$timing_driven} {
   global_placement -density $density {*}$padding
 }
 place_sram_buffers
+
+# Write the register places of a trial and stop there
+if {$trial} {
+  set file [open $::env(TRIAL_PLACES) w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+      set box [$inst getBBox]
+      puts $file "[$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+    }
+  }
+  close $file
+  exit
+}
 
 # Move the ring node against the west edge by its pins, keeping the order that
 # global placement gave its cells. A fence of its own stops the placer (see

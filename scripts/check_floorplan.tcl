@@ -49,8 +49,17 @@ foreach inst [$floorplan_block getInsts] {
   set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {$instance_area / ([$core dx] * double([$core dy]))}]
-result utilization [expr {abs($utilization - 0.52) <= 0.01}] [format "%.1f%% in %s, target 52%%" [expr {100 * $utilization}] $floorplan_db]
 odb::dbDatabase_destroy $floorplan
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set with_spares [expr {($instance_area + $spare_area) / ([$core dx] * double([$core dy]))}]
+result utilization [expr {abs($with_spares - 0.52) <= 0.01}] [format "%.2f%% with spares (%.0f um2), %.2f%% without, in %s, target 52%%" \
+  [expr {100 * $with_spares}] [expr {$spare_area / $dbu / $dbu}] [expr {100 * $utilization}] $floorplan_db]
 
 # Macros and their orientation
 set expected {
@@ -228,6 +237,224 @@ foreach name [list $power_net $ground_net] {
 }
 set supply_pins [lsort -unique $supply_pins]
 result supply_pins [expr {$supply_pins eq [lsort [list "$ground_net:TopMetal1" "$power_net:TopMetal1"]]}] "block supply pins $supply_pins"
+
+# Spare groups: unit groups 1 to 7 in this order, grid groups after them
+set unit_groups {
+  1 {input_a {u_chan_a.s1_*}}
+  2 {input_b {u_chan_b.s1_*}}
+  3 {regs {u_regs.* cfg_*}}
+  4 {tables_a {u_chan_a.u_tables.*}}
+  5 {tables_b {u_chan_b.u_tables.*}}
+  6 {lms_a {u_chan_a.u_lms.*}}
+  7 {lms_b {u_chan_b.u_lms.*}}
+}
+set grid_mix {a21oi_1 1 buf_4 1 dlygate4sd3_1 1 inv_2 2 mux2_1 1 nand2_1 3 nor2_1 3 o21ai_1 1 sdfrbpq_1 2 tielo 4 xor2_1 1}
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(.+)_([0-9]+)$} [$inst getName] -> number cell k]} {
+    dict lappend spare_groups $number $inst
+  }
+}
+
+# Keep-outs: blockages, macro halos, the ring node's area and the rows above
+# the lowest macro
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set macro_floor [$core yMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo_x [expr {round(4.8 * $dbu)}]
+  set halo_y [expr {round($row_height * $dbu)}]
+  lappend keepouts [list "halo of [$inst getName]" [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  set macro_floor [expr {min($macro_floor, [$box yMin])}]
+}
+lappend keepouts [list "ring node area" [$core xMin] [expr {round(270 * $dbu)}] \
+  [expr {[$core xMin] + round(160 * $dbu)}] [expr {round(470 * $dbu)}]]
+lappend keepouts [list "SRAM channels" [$core xMin] [expr {$macro_floor - round($row_height * $dbu)}] [$core xMax] [$core yMax]]
+
+# Group count by region and kind
+set grid_count {a 0 b 0}
+set bad_groups {}
+dict for {number members} $spare_groups {
+  set mix {}
+  foreach inst $members {
+    regexp {^spare_[0-9]+_(.+)_[0-9]+$} [$inst getName] -> cell
+    dict incr mix $cell
+  }
+  set mix [lsort -stride 2 -index 0 $mix]
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend bad_groups "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    foreach keepout $keepouts {
+      lassign $keepout what kx0 ky0 kx1 ky1
+      if {[$box xMin] < $kx1 && $kx0 < [$box xMax] && [$box yMin] < $ky1 && $ky0 < [$box yMax]} {
+        lappend bad_groups "[$inst getName] lies in the $what"
+      }
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {[um [expr {$x1 - $x0}]] > 60 || [um [expr {$y1 - $y0}]] > 60} {
+    lappend bad_groups [format "group %d spreads over %.1f x %.1f um" $number [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+  }
+  set centre_x [expr {($x0 + $x1) / 2}]
+  set centre_y [expr {($y0 + $y1) / 2}]
+  set half_name [expr {$centre_x < [$core xMin] + $half ? "a" : "b"}]
+  if {[dict exists $unit_groups $number]} {
+    lassign [dict get $unit_groups $number] unit patterns
+    set rx {}
+    set ry {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        foreach pattern $patterns {
+          if {[string match $pattern [$inst getName]]} {
+            lappend rx [lindex [$inst getLocation] 0]
+            lappend ry [lindex [$inst getLocation] 1]
+            break
+          }
+        }
+      }
+    }
+    if {![llength $rx]} {
+      lappend bad_groups "no register of $unit"
+      continue
+    }
+    set distance [um [expr {abs($centre_x - [tcl::mathop::+ {*}$rx] / [llength $rx]) +
+      abs($centre_y - [tcl::mathop::+ {*}$ry] / [llength $ry])}]]
+    if {$distance > 120} {
+      lappend bad_groups [format "group %d lies %.0f um from the registers of %s" $number $distance $unit]
+    }
+    puts [format "Spare group %d (%s) holds %d cells, %.0f um from its unit's registers" $number $unit [llength $members] $distance]
+  } elseif {$mix eq $grid_mix} {
+    dict incr grid_count $half_name
+  } else {
+    lappend bad_groups "group $number holds neither a unit's nor the grid mix: $mix"
+  }
+}
+set unit_count [llength [lmap number [dict keys $unit_groups] {expr {[dict exists $spare_groups $number] ? 1 : [continue]}}]]
+set grids [expr {[dict get $grid_count a] + [dict get $grid_count b]}]
+result spare_groups [expr {$unit_count == 7 && [dict get $grid_count a] >= 20 && [dict get $grid_count b] >= 20 && $grids <= 60}] \
+  "$unit_count unit groups, grid groups [dict get $grid_count a] in half A and [dict get $grid_count b] in half B, target 7 and about 50"
+result spare_places [expr {![llength $bad_groups]}] "[llength $bad_groups] misplaced: [lrange $bad_groups 0 5]"
+
+# Ties: each spare input on a tie of its own group, at most 8 loads a tie,
+# and every spare output open
+set tie_problems {}
+set tie_nets 0
+set spare_flops {}
+dict for {number members} $spare_groups {
+  foreach inst $members {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if {$cell eq "sg13g2_tielo"} {
+      set net [[$inst findITerm L_LO] getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+      incr tie_nets
+      if {$loads < 1 || $loads > 8} {
+        lappend tie_problems "$name ties $loads inputs"
+      }
+      continue
+    }
+    if {[string match sg13g2_sdf* $cell]} {
+      lappend spare_flops $name
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend tie_problems "$name/$pin drives a load"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal] || $pin in {CLK RESET_B SCE SCD}} {
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match "spare_${number}_tielo_*" [[$driver getInst] getName]]} {
+        lappend tie_problems "$name/$pin is not on a tie of its group"
+      }
+    }
+  }
+}
+result spare_ties [expr {$tie_nets > 0 && ![llength $tie_problems]}] \
+  "$tie_nets tie nets, [llength $tie_problems] problems: [lrange $tie_problems 0 5]"
+
+# Spare flops on the clock tree and the chains: their clock leaf, chain and
+# reset net are read from the database after the tree
+set tree_db [expr {[info exists ::env(TREE_DB)] ? $::env(TREE_DB) : "$build_dir/4_2_cts.odb"}]
+set tree [odb::dbDatabase_create]
+odb::read_db $tree $tree_db
+set tree_block [[$tree getChip] getBlock]
+
+# Follow a net up through buffers and inverters to its source pin or port
+proc source_of {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "undriven [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "no source"
+}
+set reference {}
+foreach inst [$tree_block getInsts] {
+  if {[string match u_regs.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set reference [source_of [[$inst findITerm RESET_B] getNet]]
+    break
+  }
+}
+set flop_problems {}
+foreach name $spare_flops {
+  set inst [$tree_block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend flop_problems "$name is missing from $tree_db"
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set sinks [expr {$leaf eq "NULL" ? 0 : [llength [$leaf getITerms]] - 1}]
+  set leaf_driver [expr {$leaf eq "NULL" ? "NULL" : [$leaf getFirstOutput]}]
+  if {$leaf_driver eq "NULL" || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]] ||
+      [source_of $leaf] ne "port clk" || $sinks > 8} {
+    lappend flop_problems "$name is clocked by [expr {$leaf eq "NULL" ? "nothing" : [$leaf getName]}] ($sinks sinks, from [source_of $leaf])"
+  }
+  set reset [source_of [[$inst findITerm RESET_B] getNet]]
+  if {$reset ne $reference} {
+    lappend flop_problems "$name is reset from $reset, not $reference"
+  }
+  set chain [[$inst findITerm SCD] getNet]
+  if {$chain eq "NULL" || [$chain getFirstOutput] eq "NULL" && ![llength [$chain getBTerms]]} {
+    lappend flop_problems "$name is on no chain"
+  }
+  if {[source_of [[$inst findITerm SCE] getNet]] ne "port scan_en"} {
+    lappend flop_problems "$name has its scan enable off scan_en"
+  }
+}
+result spare_flops [expr {[llength $spare_flops] > 0 && ![llength $flop_problems]}] \
+  "[llength $spare_flops] spare flops on leaves of clk, the core reset ($reference) and the chains in $tree_db, [llength $flop_problems] problems: [lrange $flop_problems 0 4]"
+odb::dbDatabase_destroy $tree
 
 if {$failures} {
   puts "$failures checks failed"

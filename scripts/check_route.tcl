@@ -378,15 +378,17 @@ if {$wired} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
-  # Pass the extraction to the timer through a SPEF file, which the timer
-  # would not see otherwise
-  close [file tempfile spef rdc_route_check.spef]
-  write_spef $spef
-  foreach corner $corners {
+  # Pass the extraction to the timer through a SPEF file for each corner,
+  # scaled as sign-off and the flow scale it (1.12 slow, 0.88 fast), since
+  # the timer would not see the extraction otherwise
+  foreach corner $corners scale {1.12 0.88} {
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    close [file tempfile spef rdc_route_check_$corner.spef]
+    write_spef $spef
     read_spef -corner $corner $spef
+    file delete $spef
   }
-  file delete $spef
-  set parasitics "extracted from the routed wires"
+  set parasitics "extracted from the routed wires, at 1.12 times the capacitance for slow and 0.88 for fast"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   set parasitics "estimated from the global routes"
