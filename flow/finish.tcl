@@ -33,7 +33,7 @@ if {[llength $open_nets]} {
   foreach {net name} $moved {
     $net rename $name
   }
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 -min_access_points $access_points
   filler_placement $fill_cells
   connect_supplies
 }

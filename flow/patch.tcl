@@ -1893,7 +1893,7 @@ proc patch::route_open_nets {} {
   foreach {net name} $moved {
     $net rename $name
   }
-  detailed_route -output_drc $::drc_report -verbose 1
+  detailed_route -output_drc $::drc_report -verbose 1 -min_access_points $::access_points
   filler_placement $::fill_cells
   connect_supplies
 }

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-pin_access
+pin_access -min_access_points $access_points
 global_route -congestion_iterations 100 \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -82,7 +82,7 @@ check_placement
 connect_supplies
 
 # Detailed routing
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -min_access_points $access_points
 
 repair_routed_antennas
 write_db $build_dir/5_2_route.odb

@@ -4,10 +4,18 @@ set diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set drc_report $build_dir/reports/route_drc.rpt
 
+# Take on-grid pin access wherever a pin has it. The router asks for three
+# access points per pin by default, and on the narrow SG13G2 pins that only
+# works with off-grid points (pin centres such as x = 1.435 um in
+# sg13g2_nand2_1). Each of those becomes a Metal2 grid line for every net
+# near the cell, and wires routed on them jog 5 to 30 nm onto their vias'
+# track, which M2.b reads as a notch.
+set access_points 1
+
 # Repair the antennas that the detailed routes leave, with room made for the
 # diodes by lifting the fill
 proc repair_routed_antennas {} {
-  global diode fill_cells drc_report build_dir
+  global diode fill_cells drc_report build_dir access_points
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     remove_fillers
     set fences [lift_fences]
@@ -16,7 +24,7 @@ proc repair_routed_antennas {} {
     check_placement
     filler_placement $fill_cells
     connect_supplies
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -min_access_points $access_points
   }
 }
 
@@ -73,7 +81,7 @@ proc open_nets {} {
 # Reroute the nets of every cell that changed or moved since the snapshot,
 # then fill and repair antennas. Global routing must be incremental.
 proc reroute_changed {before} {
-  global fill_cells drc_report
+  global fill_cells drc_report access_points
   set block [ord::get_db_block]
   set dirty {}
   dict for {name state} [snapshot] {
@@ -96,7 +104,7 @@ proc reroute_changed {before} {
   }
   puts "Rerouting [dict size $dirty] nets"
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 -min_access_points $access_points
   filler_placement $fill_cells
   connect_supplies
   repair_routed_antennas
