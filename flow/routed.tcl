@@ -4,13 +4,11 @@ set diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set drc_report $build_dir/reports/route_drc.rpt
 
-# Take on-grid pin access wherever a pin has it. The router asks for three
-# access points per pin by default, and on the narrow SG13G2 pins that only
-# works with off-grid points (pin centres such as x = 1.435 um in
-# sg13g2_nand2_1). Each of those becomes a Metal2 grid line for every net
-# near the cell, and wires routed on them jog 5 to 30 nm onto their vias'
-# track, which M2.b reads as a notch.
-set access_points 1
+# Keep the router's default of three access points per pin after the full
+# route. A session that asks for fewer on a database routed with more stops
+# with DRT-1231 at pins whose wires end on a point that is no longer an access
+# point (u_chan_b.cell_30238/B in run r27's finish database).
+set access_points 3
 
 # Repair the antennas that the detailed routes leave, with room made for the
 # diodes by lifting the fill
