@@ -147,7 +147,7 @@ $(BUILD)/6_2_finish.odb: $(STAMPS)/finish.sha
 # Last repairs on the routed database (SRAM output loads and hold, where
 # they miss), the final checks, the saved database and its parasitics
 $(STAMPS)/fix.sha: $(BUILD)/6_2_finish.odb FORCE
-	$(call stamp,flow/fix.tcl flow/routed.tcl flow/patch.tcl flow/drc_patch.txt $(SETUP) constraints/rdc.sdc $(BUILD)/6_2_finish.odb)
+	$(call stamp,flow/fix.tcl flow/routed.tcl flow/patch.tcl $(SETUP) constraints/rdc.sdc $(BUILD)/6_2_finish.odb)
 
 $(BUILD)/final.odb: $(STAMPS)/fix.sha
 	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_splash -exit flow/fix.tcl,fix)

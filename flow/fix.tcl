@@ -172,52 +172,6 @@ if {[sta::worst_slack -max] < 0 || [llength $slow]} {
   extract_saved $build_dir/6_3_fix.odb $build_dir/6_3_fix
 }
 
-# Metal patches at the DRC markers of a sign-off run, one row each in
-# flow/drc_patch.txt: the net, the layer and the patch's box in um. Each fills
-# a notch that the router left in a net's own wires, so that its merged shape
-# keeps one width there. In run r25 a wire of u_chan_a.cell_7641 jogged 5 nm
-# off the track of its own vias, and the merged Metal2 stepped between 0.2
-# and 0.21 um wide, which M2.b reads as a notch of 0.205 um against 0.21. The
-# router's own check passed it, and rerouting the net in a scratch session
-# gave the same jog. A row whose net has no wire, or whose box lies outside
-# the box of the net's pins, stops the stage, since the list is then stale.
-set patches 0
-set file [open flow/drc_patch.txt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  if {![regexp {^\s*(\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> name layer_name x0 y0 x1 y1]} {
-    error "flow/drc_patch.txt: can't read '$line'"
-  }
-  set net [$block findNet $name]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || $layer eq "NULL"} {
-    error "flow/drc_patch.txt: $name has no wire, or $layer_name is no layer"
-  }
-  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-  set margin [expr {2 * $dbu}]
-  if {$x0 < [tcl::mathfunc::min {*}[lmap pin $pins {$pin xMin}]] - $margin ||
-      $y0 < [tcl::mathfunc::min {*}[lmap pin $pins {$pin yMin}]] - $margin ||
-      $x1 > [tcl::mathfunc::max {*}[lmap pin $pins {$pin xMax}]] + $margin ||
-      $y1 > [tcl::mathfunc::max {*}[lmap pin $pins {$pin yMax}]] + $margin} {
-    error "flow/drc_patch.txt: the patch of $name lies outside the box of its pins"
-  }
-  set x [expr {($x0 + $x1) / 2}]
-  set y [expr {($y0 + $y1) / 2}]
-  set encoder [odb::new_dbWireEncoder]
-  $encoder append [$net getWire]
-  $encoder newPath $layer ROUTED
-  $encoder addPoint $x $y
-  $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-  $encoder end
-  odb::delete_dbWireEncoder $encoder
-  incr patches
-}
-close $file
-puts "$patches metal patches at DRC markers"
-
 # No useful skew. Release 1.0 closed its last 0.14 ns by delaying five leaves
 # of the trellis clock with eight buffers (run r17). The fanout-8 tree is
 # 8 stages deep in place of up to 28, and with padded placement and repair

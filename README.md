@@ -211,11 +211,11 @@ Open:
   and sign-off take 1.12 times the capacitance, so its slow arrivals read
   about 0.03 to 0.08 ns early. The flow's own report at 1.12 times
   (1.316 to 1.878 ns, spread 0.562 ns) meets the targets as well.
-- One DRC marker of run r25 is closed by a Metal2 patch named in
-  `flow/drc_patch.txt`. It is tied to that net and place: a change of
-  netlist or placement makes the row stale, which stops the last stage,
-  and the cause, a wire that the router sets 5 nm off its via's track,
-  remains in 737 nets, where it broke no rule.
+- The full route takes on-grid pin access wherever a pin has it
+  (`flow/route.tcl`), which removed the Metal2 jogs behind run r25's M2.b
+  marker. The later stages reroute their few nets with the router's default
+  access, so a jog can still appear in those nets, and no sign-off run has
+  used the setting yet.
 - The Liberty views carry no power data, and a capture cycle (`scan_en` low,
   `test_mode` high) is not timed at speed.
 - The cell count is 1.30 times the planned 32,000, with the area on plan
