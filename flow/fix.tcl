@@ -155,8 +155,51 @@ proc size_slow_drivers {passes} {
   }
 }
 
-# Size up the slow drivers, then cells on failing setup paths, where they
-# stand (patch::size_in_place)
+# Buffer the nets of slow drivers that sizing could not clear, mostly cells
+# with no larger size in the kit (sg13g2_a22oi_1, sg13g2_nand3_1). The buffer
+# is placed beside the driver and takes every load, so the driver sees one
+# input at a short distance and the sg13g2_buf_4 drives the long wire.
+proc buffer_slow_drivers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffered 0
+  foreach name [slow_drivers] {
+    set inst [$block findInst $name]
+    set driver NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set net [$driver getNet]
+    set index 0
+    while {[$block findInst slew_buffer$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master slew_buffer$index]
+    set output [odb::dbNet_create $block slew_buffer${index}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $driver} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Buffered [$net getName] of $name ([[$inst getMaster] getName]) with slew_buffer$index"
+    incr buffered
+  }
+  return $buffered
+}
+
+# Size up the slow drivers and buffer the nets of those left, then size cells
+# on failing setup paths where they stand (patch::size_in_place)
 set slow [slow_drivers]
 puts "[llength $slow] drivers of pins over the slew target"
 if {[sta::worst_slack -max] < 0 || [llength $slow]} {
@@ -164,6 +207,15 @@ if {[sta::worst_slack -max] < 0 || [llength $slow]} {
   remove_fillers
   global_route -start_incremental
   size_slow_drivers 3
+  set state [snapshot]
+  set buffered [buffer_slow_drivers]
+  if {$buffered} {
+    connect_supplies
+    join_fences
+    patch::legalize $state
+    check_placement
+  }
+  puts "Buffered $buffered slow drivers' nets"
   if {[sta::worst_slack -max] < 0} {
     patch::size_in_place 4 0.1
   }
