@@ -11,13 +11,6 @@ set ::clock_tree_built 1
 read_constraints func
 source flow/routed.tcl
 
-# Take on-grid pin access wherever a pin has it. Three access points per pin
-# need off-grid points on the narrow SG13G2 pins (pin centres such as
-# x = 1.435 um in sg13g2_nand2_1), and each becomes a Metal2 grid line for
-# every net near the cell. Wires routed on those lines jog 5 to 30 nm onto
-# their vias' track, which M2.b reads as a notch.
-set access_points 1
-
 # Global routing. Metal2 and Metal3 keep most of their tracks for pin access,
 # which more than halves the time of detailed routing.
 set_global_routing_layer_adjustment Metal2 0.65

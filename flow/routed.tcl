@@ -4,11 +4,14 @@ set diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set drc_report $build_dir/reports/route_drc.rpt
 
-# Keep the router's default of three access points per pin after the full
-# route. A session that asks for fewer on a database routed with more stops
-# with DRT-1231 at pins whose wires end on a point that is no longer an access
-# point (u_chan_b.cell_30238/B in run r27's finish database).
-set access_points 3
+# Take on-grid pin access wherever a pin has it. Three access points per pin
+# need off-grid points on the narrow SG13G2 pins (pin centres such as
+# x = 1.435 um in sg13g2_nand2_1), and each becomes a Metal2 grid line for
+# every net near the cell. Wires routed on those lines jog 5 to 30 nm onto
+# their vias' track, which M2.b reads as a notch. Every stage must use the
+# same setting, because a session that asks for fewer points than the
+# database was routed with stops with DRT-1231.
+set access_points 1
 
 # Repair the antennas that the detailed routes leave, with room made for the
 # diodes by lifting the fill
