@@ -179,11 +179,9 @@ without its change. ``make signoff`` took 1 hour 54 minutes, from 23:21 to
 Before and after
 ----------------
 
-At the clock tree stage the figures are those of the stage's reports, with
-the power measured on run r27's clock tree database by a scratch script
-that applies sign-off's workload activity and the typical Liberty views to
-the placement's wire estimate; it is not part of the project. After routing they
-are those of the final database and its sign-off run.
+At the clock tree stage the figures are those of the stage's reports. After
+routing they are those of the final database and its sign-off run. Power is
+given for the final databases only, as sign-off measures it.
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +218,14 @@ are those of the final database and its sign-off run.
      - 393 / 419
      - 450 / 459
      - 476 / 499
-   * - clock network power, clock tree stage / final
-     - 19.29 / 19.01 mW
-     - 11.33 / 10.97 mW
-     - 11.95 / 11.51 mW
-   * - total power, clock tree stage / final
-     - 73.41 / 73.04 mW
-     - 65.28 / 64.73 mW
-     - 66.90 / 65.64 mW
+   * - clock network power, final
+     - 19.01 mW
+     - 10.97 mW
+     - 11.51 mW
+   * - total power, final
+     - 73.04 mW
+     - 64.73 mW
+     - 65.64 mW
    * - setup at slow: clock tree, global route, routed, final
      - -0.183, -0.161, -0.127, +0.012 ns
      - -0.108, -0.336, -0.429, -0.603 ns
