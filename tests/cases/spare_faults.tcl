@@ -40,7 +40,9 @@ switch -- $fault {
     set dy [expr {round(302.4 * $dbu) + [$core yMin] - $y0}]
     foreach inst $group {
       lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+      $inst setPlacementStatus FIRM
     }
     puts "Moved group 8 by ([expr {$dx / double($dbu)}], [expr {$dy / double($dbu)}]) um"
   }
@@ -49,7 +51,9 @@ switch -- $fault {
     foreach inst [$block getInsts] {
       if {[string match u_ring_node.* [$inst getName]] && [[$inst getMaster] isSequential]} {
         set ring_reset [[$inst findITerm RESET_B] getNet]
-        break
+        if {![string match sg13g2_tie* [[[[$ring_reset getFirstOutput] getInst] getMaster] getName]]} {
+          break
+        }
       }
     }
     [$flop findITerm RESET_B] disconnect
