@@ -498,7 +498,7 @@ eco-power-check: $(ECO_BUILD)/final.def
 
 # Each fault of tests/cases/eco_faults.tcl must fail its check
 ECO_FAULTS := clock_buffer_moved:clock_tree leaf_overloaded:new_flop_leaves flop_off_leaf:new_flop_leaves \
-  macro_moved:macros grid_cut:power_grid chain_cut:scan_chains
+  macro_moved:macros grid_cut:power_grid supply_strap_cut:power_grid chain_cut:scan_chains
 
 .PHONY: eco-check-faults
 eco-check-faults: $(ECO_BUILD)/final.odb

@@ -111,9 +111,17 @@ foreach inst [$base getInsts] {
     dict set base_flops [$inst getName] 1
   }
 }
+# A spare flop that the revision uses counts as new: its D pin has left the
+# tie that holds it in the base
 set new_flops {}
 foreach inst [$eco getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $base_flops [$inst getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set data [[$inst findITerm D] getNet]
+  set driver [expr {$data eq "NULL" ? "NULL" : [$data getFirstOutput]}]
+  set tied [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+  if {![dict exists $base_flops [$inst getName]] || ([string match spare_* [$inst getName]] && !$tied)} {
     lappend new_flops $inst
   }
 }
@@ -178,7 +186,7 @@ foreach inst [$eco getInsts] {
 set status [expr {[llength $problems] ? "FAIL" : "PASS"}]
 result $status macros "$macros macros compared[expr {[llength $problems] ? ", [join [lrange $problems 0 4] {; }]" : ""}]"
 
-# List every shape of the supply nets' special wires
+# List every shape of the supply nets' special wires, a via by its name
 proc grid_shapes {block} {
   set shapes {}
   foreach net [$block getNets] {
@@ -187,7 +195,12 @@ proc grid_shapes {block} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layer "via [$via getName]"
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
         lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -195,12 +208,24 @@ proc grid_shapes {block} {
   return [lsort $shapes]
 }
 
-# Check the power grid: the same supply shapes
+# Check the supply wiring: the same shapes on every layer, Metal1 to Metal5
+# and their vias included, which a metal-only change may use
 set base_grid [grid_shapes $base]
 set eco_grid [grid_shapes $eco]
+set counts {}
+foreach shape $base_grid {
+  set layer [lindex $shape 1]
+  if {[regexp {^Metal[1-5]$} $layer]} {
+    dict incr counts $layer
+  } elseif {[string match via* $layer]} {
+    dict incr counts vias
+  }
+}
+set missing [lmap shape $base_grid {expr {$shape in $eco_grid ? [continue] : $shape}}]
+set added [lmap shape $eco_grid {expr {$shape in $base_grid ? [continue] : $shape}}]
 set status [expr {$base_grid eq $eco_grid && [llength $base_grid] ? "PASS" : "FAIL"}]
-set missing [llength [lmap shape $base_grid {expr {$shape in $eco_grid ? [continue] : $shape}}]]
-result $status power_grid "[llength $base_grid] shapes in the base, [llength $eco_grid] in the revision, $missing of the base missing"
+result $status power_grid "[llength $base_grid] supply shapes in the base ([join [lmap {layer count} [lsort -stride 2 $counts] {list $count $layer}] {, }]),\
+  [llength $eco_grid] in the revision, [llength $missing] of the base missing, [llength $added] new[expr {[llength $missing] ? ", first missing [lindex $missing 0]" : ""}]"
 
 # Walk a chain link from a net through buffers and delay cells to the next
 # scan input or scan output buffer

@@ -6,10 +6,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set row [expr {round(3.78 * $dbu)}]
 
-# Find the new flops, named after the defect-hold registers
+# Find the new flops: spare flops whose D pin has left its tie
 set new_flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {hold_count|cfg_hold} [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     lappend new_flops $inst
   }
 }
@@ -71,6 +75,21 @@ switch -- $fault {
     set box [lindex [$swire getWires] 0]
     odb::dbSBox_destroy $box
     puts "Removed one VDD shape"
+  }
+  supply_strap_cut {
+    # Shorten one Metal5 strap of VSS by a micron at its east end
+    set done 0
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach box [$swire getWires] {
+        if {!$done && ![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] \
+            [expr {[$box xMax] - $dbu}] [$box yMax] STRIPE
+          odb::dbSBox_destroy $box
+          set done 1
+        }
+      }
+    }
+    puts "Shortened one Metal5 strap of VSS"
   }
   chain_cut {
     # Take a new flop off its chain, joining its neighbours directly
