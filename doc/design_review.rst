@@ -6,7 +6,8 @@ working concrete cases through it. The table keeps each fault that was shown
 with a failing case, the fix now in :doc:`plan` and :doc:`interface`, and the
 bench run (``+test=NAME``) or flow check that covers it. A second set of cases
 (rows 13 to 17) was worked through the plan later, and rows 18 and 19 came up
-while the specification was written.
+while the specification was written. Rows 27 to 31, at the end, cover the
+spare cells of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,71 @@ reference model's checks (``model/gen_cases.py``).
      - No change to the register map of the base. The interface tells you to
        read ``CTRL`` and write it back with the field changed.
      - ``ring`` (0x00000F00 written and read back, channels enabled again)
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+The spare cells of release 1.2 (:doc:`plan`, Spare cells) were worked through
+the same way, for faults in ordinary operation, at limits and in the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - One ``tielo`` a group ties every spare input, 29 loads on one net,
+       over the kit's fanout limit of 8, so the base fails the electrical
+       check on about 90 nets, and a tie repair adds cells outside the
+       groups.
+     - high
+     - A ``tielo`` for every eight spare inputs of a group (four in a grid
+       group).
+     - sign-off ``electrical`` of the base; ``spare_ties`` of the floorplan
+       check counts the loads of every tie net (fault ``tie_overloaded``)
+   * - 28
+     - A spare flop takes the reset of its neighbours. Beside the ring node
+       that is the ring reset on a ``clk`` flop, an unlisted crossing, and
+       among registers without reset its reset pin is tied, so a counter
+       bit built on it has no reset and fails equivalence.
+     - medium
+     - Every spare flop is reset by the synchronized core reset, no group
+       lies in the ring node's box, and a change may rewire the reset as
+       well as D and Q.
+     - sign-off ``crossings`` of the base; ``equiv`` of the revision;
+       ``spare_flops`` of the floorplan check holds every spare flop's reset
+       (fault ``flop_ring_reset``)
+   * - 29
+     - Unit groups of 2 flops, 1 select and 1 exclusive-or, while the input
+       stage needs 4 flops, 4 hold selects and 3 exclusive-ors, and the
+       register file 4 flops and 8 gates. The rest comes from grid groups 75
+       to 210 um away, through trellis rows at 70 to 82% density.
+     - medium
+     - Unit groups beside both input stages and the register file, sized
+       from the revision's new logic on the spare types with half as many
+       again, and gate groups beside each table manager and level update.
+     - the revision's run record lists the spares used by group and the
+       longest added net, with its setup and hold at sign-off
+   * - 30
+     - About 90 groups of 281 um2 raise the starting utilization from 51.9%
+       to about 52.9% in the frozen outline, at the edge of the 52% target.
+     - medium
+     - 46 grid groups at a pitch of 180 x 172 um plus 7 unit groups, 17,195
+       um2 (0.66 points). The plan gives the figure with and without spares.
+     - ``utilization`` of the floorplan check (52.56% with spares, 51.90%
+       without)
+   * - 31
+     - The revision's frozen list names only ``base_layers``, ``placement``
+       and ``clock_tree``, so a reshaped pin, a reordered south edge or a
+       changed supply wire on Metal1 to Metal5 would pass.
+     - low
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+       ``clock_tree`` and ``base_layers`` are kept with no exceptions, on
+       Metal1 to Metal5 and their vias, and the project's ECO check compares
+       the supply wiring.
+     - sign-off ``frozen`` of the revision; ``power_grid`` of
+       ``scripts/check_eco.tcl`` (fault ``supply_strap_cut``)
