@@ -1,4 +1,4 @@
-# Ankaa-RDC defect-hold ECO on the routed base
+# Ankaa-RDC defect-hold ECO in metal on the spare cells
 
 source flow/setup.tcl
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/rdc"}]
@@ -24,7 +24,6 @@ exec openroad -no_splash -exit $script > $work_dir/netlist.log 2>@1
 read_db $base_dir/final.odb
 set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
-set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set ::clock_tree_built 1
@@ -32,7 +31,7 @@ read_constraints func
 source flow/routed.tcl
 source flow/patch.tcl
 
-# Record the base's cells for the frozen list
+# Record the base's cells and wires for the checks at the end
 set base_places {}
 foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -65,6 +64,9 @@ patch::compile $patch::revised revised
 patch::compile $patch::base base
 patch::signatures
 puts "Simulated [llength [dict get $patch::revised gates]] revised and [llength [dict get $patch::base gates]] base gates"
+
+# Give the new registers behind a clock gate a hold select
+set register_data [patch::hold_selects $work_dir]
 
 # List the endpoints that both netlists share. The scan outputs are tied
 # low in the RTL and driven by the chains in the layout, so they are left out.
@@ -101,357 +103,379 @@ proc changed_endpoints {keys model} {
 set changed [changed_endpoints $keys $patch::base]
 puts "[dict size $changed] of [llength $keys] endpoints changed"
 
-# Move readers of base nets near the new registers to revised nets. What
-# still differs is patched endpoint by endpoint. A move may take up to 100
-# clones. With 40, the two moves that each settle a channel's table manager
-# (46 and 45 clones) were refused, and 17 smaller moves and 18 endpoints
-# patched one by one took 421 cells, against 242 (runs/r17).
-lassign [patch::substitute [dict keys $changed] changed_endpoints 600 100] moves left
+# Guard the signals whose readers on the changed side see the new registers
+lassign [patch::guard_moves [dict keys $changed] changed_endpoints] moves left
 set remaining {}
 foreach key $left {
   dict set remaining $key [dict get $changed $key]
 }
-puts "[llength $moves] nets moved, [dict size $remaining] endpoints left to patch"
+puts "[llength $moves] signals guarded, [dict size $remaining] endpoints left to patch"
 
-# Plan the patch: the revised nets that the moves take, the remaining
-# endpoints and the new registers' inputs
+
+# Plan the patch: the guarded signals, the remaining endpoints and the new
+# registers' inputs
 set patch::index [patch::index $block $patch::base_signature [patch::clock_nets $block {clk ring_clk}]]
 set roots [dict values $remaining]
-foreach edit $patch::edits {
-  foreach id [lindex $edit end] {
-    if {[string index $id 0] eq "r"} {
-      lappend roots [string range $id 1 end]
-    }
-  }
+foreach move $moves {
+  lappend roots [lindex $move 3]
 }
-foreach key $patch::new_registers {
+dict for {key data} $register_data {
   set flop [$revised_block findInst [dict get $patch::revised registers $key]]
-  foreach pin {D RESET_B} {
-    set net [[$flop findITerm $pin] getNet]
-    lappend roots [expr {$net eq "NULL" ? "" : [$net getId]}]
-  }
+  lappend roots $data [[[$flop findITerm RESET_B] getNet] getId]
 }
 patch::plan $roots $work_dir
 
-# Build the patch in the base
-set before [snapshot]
-set base_cells [llength [$block getInsts]]
-remove_fillers
-global_route -start_incremental
-set patch::added {}
-set lost [patch::build $remaining]
-patch::spread
-set max_clock_fanout 8
-patch::spread [patch::choose_leaves $max_clock_fanout]
-patch::set_places
-patch::connect_deferred
-patch::connect_leaves
-lassign [patch::sweep $lost] removed touched
-connect_supplies
+# Map the new logic onto the spare cell types
+set spare_logic {sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
+patch::liberty_subset [lindex $libs(slow) 0] $work_dir/spares.lib $spare_logic
+set outputs [patch::write_patch $work_dir/patch.blif $roots]
+lassign [patch::map_patch $work_dir/patch.blif $work_dir/spares.lib $work_dir] mapped aliases
+set counts {}
+foreach gate $mapped {
+  dict incr counts [lindex $gate 0]
+}
+puts "Mapped [llength $outputs] patch outputs onto [llength $mapped] cells: $counts"
 
-# Simulate the patched base against the revised netlist once more
+# Read the spare groups and the free spares. A spare is free while its data
+# inputs hang on a tie cell and its output drives no functional pin.
+set group_kind {}
+set file [open $base_dir/reports/spares.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\d+)\s+(\S+)\s+[0-9.]+\s+[0-9.]+} $line match number kind]} {
+    dict set group_kind $number $kind
+  }
+}
+close $file
+proc is_tie {net} {
+  set driver [patch::driver $net]
+  return [expr {$driver ne "NULL" && [[$driver getMaster] getName] eq [lindex $::tie_low 0]}]
+}
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      if {$pin ni {CLK RESET_B SCD SCE} && ![is_tie $net]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+set spares {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] match group]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq [lindex $tie_low 0]} {
+    continue
+  }
+  incr spare_count
+  if {[spare_is_free $inst]} {
+    dict lappend spares $master [list $inst $group]
+  }
+}
+if {!$spare_count} {
+  error "$base_dir/final.odb holds no spare cells"
+}
+puts "[llength [concat {*}[dict values $spares]]] of $spare_count spare cells are free in [dict size $group_kind] groups"
+
+# Index the mapped cells by the names of the patch model
+set cells {}
+set driven_by {}
+set read_by {}
+foreach gate $mapped {
+  lassign $gate master pins
+  set index [llength $cells]
+  set output_pin [expr {[dict exists $pins Y] ? "Y" : "X"}]
+  lappend cells [list $master $pins $output_pin]
+  dict set driven_by [dict get $pins $output_pin] $index
+  dict for {pin name} $pins {
+    if {$pin ne $output_pin} {
+      dict lappend read_by $name [list $index $pin]
+    }
+  }
+}
+proc resolve_alias {name} {
+  while {[dict exists $::aliases $name]} {
+    set name [dict get $::aliases $name]
+  }
+  return $name
+}
+
+# List the base pins that each patch output drives: guarded readers,
+# remaining endpoints and the new registers' data
+set output_loads {}
+foreach move $moves {
+  foreach entry [lindex $move 5] {
+    dict lappend output_loads [lindex $move 3] $entry
+  }
+}
+dict for {key n} $remaining {
+  set iterm [patch::endpoint_pin $key]
+  dict lappend output_loads $n [list [$iterm getInst] [[$iterm getMTerm] getName]]
+}
+
+# Pick a spare of a master nearest to a point, from a unit group where one
+# lies not much further than the nearest spare of all
+proc take_spare {master x y} {
+  global spares group_kind dbu
+  if {![dict exists $spares $master] || ![llength [dict get $spares $master]]} {
+    error "no free spare $master is left"
+  }
+  set ranked {}
+  foreach entry [dict get $spares $master] {
+    lassign $entry inst group
+    lassign [patch::centre $inst] sx sy
+    lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst $group]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set choice [lindex $ranked 0]
+  set reach [expr {1.5 * [lindex $choice 0] + 20 * $dbu}]
+  foreach entry $ranked {
+    if {[lindex $entry 0] > $reach} {
+      break
+    }
+    if {[dict get $group_kind [lindex $entry 2]] ne "grid"} {
+      set choice $entry
+      break
+    }
+  }
+  set inst [lindex $choice 1]
+  dict set spares $master [lsearch -all -inline -not -index 0 [dict get $spares $master] $inst]
+  return $inst
+}
+
+# Points that a patch name is fixed to: a base net's nearest pin, the base
+# pins that an output drives, or an assigned cell
+proc name_points {name x y} {
+  global patch_memo
+  if {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
+    lassign [dict get $patch_memo $n] type value
+    if {($type eq "class" && $kind eq "n") || ($type eq "inverse" && $kind eq "i")} {
+      lassign [patch::nearest_net $x $y $value] id
+      return [list [lindex [patch::nearest $x $y $::patch::points_cache($id)] 0]]
+    }
+  }
+  return {}
+}
+set patch_memo $patch::memo
+set patch::added {}
+
+# Assign the new registers to spare flops nearest the base pins of their
+# data cone and of what their outputs drive
+set register_flops {}
+set flop_of_name {}
+dict for {key data} $register_data {
+  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
+  set q [[[$flop findITerm Q] getNet] getId]
+  set points {}
+  set pending [list n$data]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set name [resolve_alias $name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $driven_by $name]} {
+      lassign [lindex $cells [dict get $driven_by $name]] master pins output_pin
+      dict for {pin input} $pins {
+        if {$pin ne $output_pin} {
+          lappend pending $input
+        }
+      }
+    } else {
+      lappend points {*}[name_points $name 0 0]
+    }
+  }
+  set pending [list n$q]
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    foreach reader [patch::lookup $read_by $name {}] {
+      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
+      lappend pending [dict get $pins $output_pin]
+    }
+    if {[regexp {^n(.+)$} $name match n]} {
+      foreach entry [patch::lookup $output_loads $n {}] {
+        lappend points [patch::centre [lindex $entry 0]]
+      }
+    }
+  }
+  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / max(1, [llength $points])}]
+  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / max(1, [llength $points])}]
+  set spare [take_spare sg13g2_sdfrbpq_1 $x $y]
+  dict set register_flops $key $spare
+  dict set flop_of_name n$q $spare
+  dict set patch::register_alias [$spare getName] $key
+}
+
+# Place the mapped cells by repeated averaging over what they connect to,
+# then take for each the nearest free spare of its master, one at a time
+set position {}
+set assigned {}
+proc cell_points {index} {
+  global cells position driven_by read_by output_loads flop_of_name assigned
+  lassign [lindex $cells $index] master pins output_pin
+  lassign [patch::lookup $position $index {0 0}] x y
+  set points {}
+  dict for {pin name} $pins {
+    set name [resolve_alias $name]
+    if {[dict exists $flop_of_name $name]} {
+      lappend points [patch::centre [dict get $flop_of_name $name]]
+    } elseif {$pin ne $output_pin && [dict exists $driven_by $name]} {
+      set other [dict get $driven_by $name]
+      if {[dict exists $position $other]} {
+        lappend points [dict get $position $other]
+      }
+    } elseif {$pin ne $output_pin} {
+      lappend points {*}[name_points $name $x $y]
+    }
+    if {$pin eq $output_pin} {
+      foreach reader [patch::lookup $read_by $name {}] {
+        if {[dict exists $position [lindex $reader 0]]} {
+          lappend points [dict get $position [lindex $reader 0]]
+        }
+      }
+      if {[regexp {^n(.+)$} $name match n]} {
+        foreach entry [patch::lookup $output_loads $n {}] {
+          lappend points [patch::centre [lindex $entry 0]]
+        }
+      }
+      dict for {key data} $::register_data {
+        if {"n$data" eq $name} {
+          lappend points [patch::centre [dict get $::register_flops $key]]
+        }
+      }
+    }
+  }
+  return $points
+}
+proc settle {passes} {
+  global cells position assigned
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+      if {[dict exists $assigned $index]} {
+        continue
+      }
+      set points [cell_points $index]
+      if {[llength $points]} {
+        dict set position $index [list [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+          [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+      }
+    }
+  }
+}
+settle 30
+for {set index 0} {$index < [llength $cells]} {incr index} {
+  lassign [lindex $cells $index] master
+  lassign [dict get $position $index] x y
+  set spare [take_spare $master $x $y]
+  dict set assigned $index $spare
+  dict set position $index [patch::centre $spare]
+  settle 3
+}
+
+# Wire the patch in the base. Spare inputs leave their tie, and every net
+# that gains or loses a pin is routed again.
+set touched {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+proc move_pin {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+global_route -start_incremental
+set cell_nets {}
+for {set index 0} {$index < [llength $cells]} {incr index} {
+  dict set cell_nets $index [odb::dbNet_create $block eco_hold_net_$index]
+}
+proc name_net {name x y} {
+  global flop_of_name driven_by cell_nets patch_memo block
+  set name [resolve_alias $name]
+  if {[dict exists $flop_of_name $name]} {
+    return [[[dict get $flop_of_name $name] findITerm Q] getNet]
+  }
+  if {[dict exists $driven_by $name]} {
+    return [dict get $cell_nets [dict get $driven_by $name]]
+  }
+  if {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
+    lassign [dict get $patch_memo $n] type value
+    if {($type eq "class" && $kind eq "n") || ($type eq "inverse" && $kind eq "i")} {
+      return [odb::dbNet_getNet $block [lindex [patch::nearest_net $x $y $value] 0]]
+    }
+  }
+  error "patch name $name has no net"
+}
+dict for {index spare} $assigned {
+  lassign [lindex $cells $index] master pins output_pin
+  lassign [patch::centre $spare] x y
+  dict for {pin name} $pins {
+    if {$pin eq $output_pin} {
+      move_pin [$spare findITerm $pin] [dict get $cell_nets $index]
+    } else {
+      move_pin [$spare findITerm $pin] [name_net $name $x $y]
+    }
+  }
+}
+dict for {n entries} $output_loads {
+  foreach entry $entries {
+    lassign $entry inst pin
+    lassign [patch::centre $inst] x y
+    move_pin [$inst findITerm $pin] [name_net n$n $x $y]
+  }
+}
+set reset_rewired 0
+dict for {key spare} $register_flops {
+  lassign [patch::centre $spare] x y
+  move_pin [$spare findITerm D] [name_net n[dict get $register_data $key] $x $y]
+  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
+  set reset [[[$flop findITerm RESET_B] getNet] getId]
+  lassign [dict get $patch_memo $reset] type members
+  if {$type ne "class"} {
+    error "the reset of $key has no equal net in the base"
+  }
+  if {[[[$spare findITerm RESET_B] getNet] getId] ni $members} {
+    move_pin [$spare findITerm RESET_B] [name_net n$reset $x $y]
+    incr reset_rewired
+  }
+  if {[patch::clock_port [$spare findITerm CLK]] ne "clk"} {
+    error "spare flop [$spare getName] for $key is not clocked by clk"
+  }
+}
+puts "Wired [dict size $assigned] spare cells and [dict size $register_flops] spare flops\
+  ($reset_rewired resets moved), [dict size $touched] nets touched"
+
+# Simulate the patched base against the revised netlist, then prove every
+# endpoint, the new registers' data and resets included
 set patch::base [patch::model $block]
-set differ [patch::differing [patch::simulate_base] $keys]
+set register_keys {}
+dict for {key spare} $register_flops {
+  lappend register_keys $key/D $key/RESET_B
+}
+set differ [patch::differing [patch::simulate_base] [concat $keys $register_keys]]
 if {[llength $differ]} {
   error "[llength $differ] endpoints of the patched base differ from the revised netlist, for example [lrange $differ 0 4]"
 }
-puts "Simulated the patched base: every endpoint agrees with the revised netlist"
-
-# Split the loads of every driver that the moves left over the fanout limit.
-# The nearest loads stay on the driver, the rest go to buffers at their
-# centroids, at most the limit each.
-proc split_fanouts {limit} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set added {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
-    if {$driver eq "" || $count <= $limit} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x0 y0
-    set ranked [lsort -integer -index 0 [lmap iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
-    }]]
-    set buffers 1
-    while {($count - $limit + $buffers + $limit - 1) / $limit > $buffers} {
-      incr buffers
-    }
-    set moved [lrange $ranked end-[expr {$count - $limit + $buffers - 1}] end]
-    for {set first 0} {$first < [llength $moved]} {incr first $limit} {
-      set group [lrange $moved $first [expr {$first + $limit - 1}]]
-      set name eco_fanout[llength $added]
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      set xs {}
-      set ys {}
-      foreach entry $group {
-        set iterm [lindex $entry 1]
-        $iterm disconnect
-        $iterm connect $output
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      $buffer setPlacementStatus PLACED
-      lappend added $buffer
-    }
-    puts "Split [llength $moved] of $count loads of [$net getName] onto buffers"
-  }
-  return $added
+set unproved [changed_endpoints [concat $keys $register_keys] $patch::base]
+if {[dict size $unproved]} {
+  error "[dict size $unproved] endpoints of the patched base are not proved equal, for example [lrange [dict keys $unproved] 0 4]"
 }
-set fanout_buffers [split_fanouts $max_clock_fanout]
-lappend patch::added {*}$fanout_buffers
-connect_supplies
-
-# Destroy the wires of nets that lost a pin to a removed cell, so that they
-# are routed again
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# Legalize the new cells with every other cell locked
-join_fences
-patch::legalize $before
-check_placement
-
-# Stitch the new flops into the chains and list the chains
-set links [patch::stitch]
-set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
-puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
-
-# Report the patch
-set report $build_dir/reports/eco_patch.rpt
-set file [open $report w]
-puts $file "Defect-hold patch on $base_dir/final.odb\n"
-puts $file "[dict size $changed] changed endpoints, [llength $patch::new_registers] new registers"
-puts $file "\nBase nets whose readers moved to a revised net"
-foreach move $moves {
-  lassign $move m n name edits clones
-  puts $file [format "  %s to %s, %d edits and %d clones" $name [[odb::dbNet_getNet $revised_block $n] getName] $edits $clones]
-}
-puts $file "\nEndpoints patched one by one"
-foreach key [lsort [dict keys $remaining]] {
-  puts $file "  $key"
-}
-set masters {}
-foreach inst $patch::added {
-  dict incr masters [[$inst getMaster] getName]
-}
-puts $file "\n[llength $patch::added] cells added"
-dict for {master count} $masters {
-  puts $file [format "  %5d %s" $count $master]
-}
-puts $file "\n[llength $removed] cells removed"
-foreach name [lsort $removed] {
-  puts $file "  $name"
-}
-puts $file "\nNew flops, their clock leaves and chain places"
-foreach link $links {
-  lassign $link flop previous next distance
-  set leaf [[$block findInst $flop] findITerm CLK]
-  set leaf_net [$leaf getNet]
-  puts $file [format "  %s on %s (%d sinks), after %s (%.1f um), before %s" $flop [$leaf_net getName] \
-    [patch::load_count $leaf_net] $previous $distance $next]
-}
-close $file
-puts "Added [llength $patch::added] cells and removed [llength $removed] from $base_cells, see $report"
-
-# Route the patch
-reroute_changed $before
-patch::route_open_nets
-write_db $build_dir/7_1_patch.odb
-extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
-report_slack "After the patch"
-
-# Repair hold in both modes and setup by sizing, with every cell that the
-# repair leaves alone locked during legalization. The base's flops are held
-# while sizing, because the frozen placement allows no flop of the base to
-# move. Hold repair must see them free, or it finds no loads to buffer. After
-# the patch the new paths miss by far more than the base's last stage repairs
-# (runs/r14: -1.884 ns), so this first repair lets resized cells move.
-set before [snapshot]
-remove_fillers
-global_route -start_incremental
-set fences [lift_fences]
-repair_hold 0.03
-set new_cells {}
-foreach inst $patch::added {
-  dict set new_cells [$inst getName] 1
-}
-set held_flops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_flops $inst
-  }
-}
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-foreach inst $held_flops {
-  $inst setDoNotTouch 0
-}
-restore_fences $fences
-patch::legalize $before
-check_placement
-reroute_changed $before
-patch::route_open_nets
-write_db $build_dir/7_2_repair.odb
-extract_saved $build_dir/7_2_repair.odb $build_dir/7_2_repair
-report_slack "After the repair"
-
-# Size the cells of what still misses where they stand, on the extracted
-# repair, as the base's last stage does (patch::size_in_place), with the
-# base's flops held again
-if {[sta::worst_slack -max] < 0} {
-  set before [snapshot]
-  remove_fillers
-  global_route -start_incremental
-  set held_flops {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_flops $inst
-    }
-  }
-  patch::size_in_place 4 0.1
-  foreach inst $held_flops {
-    $inst setDoNotTouch 0
-  }
-  reroute_changed $before
-  patch::route_open_nets
-  write_db $build_dir/7_3_size.odb
-  extract_saved $build_dir/7_3_size.odb $build_dir/7_3_size
-  report_slack "After sizing in place"
-}
-set setup_slack [sta::worst_slack -max]
-set hold_slack [hold_slack]
-set report $build_dir/reports/route_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
-if {$setup_slack < 0 || $hold_slack < 0} {
-  puts [format "Timing is not met after the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-}
-
-# Final checks
-set problems {}
-check_placement
-connect_supplies
-check_power_grid -net $power_net
-check_power_grid -net $ground_net
-set antenna_nets [check_antennas -report_file $build_dir/reports/antenna.rpt]
-if {$antenna_nets} {
-  lappend problems "$antenna_nets nets break the antenna rules"
-}
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-if {$markers} {
-  lappend problems "$markers routing violations in $drc_report"
-}
-set open_nets [open_nets]
-if {[llength $open_nets]} {
-  lappend problems "[llength $open_nets] nets are not routed, for example [lrange $open_nets 0 4]"
-}
-puts "ECO finished with [llength [$block getInsts]] cells, $antenna_nets antenna nets and $markers routing violations"
-report_design_area
-
-# Save the database and extract it in a session of its own, as the base's
-# final database is
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-save_image -width 1600 $build_dir/reports/final.png
-extract_saved $build_dir/final.odb $build_dir/final
-
-# List what the frozen placement and clock tree of signoff/rdc_eco.toml may
-# find changed. Sign-off skips cells without an output (fillers, antenna
-# diodes) and fails an entry that matches no change, so those and the cells
-# resized where they stand are left out.
-proc drives_signal {master} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
-      return 1
-    }
-  }
-  return 0
-}
-set removed_gates {}
-foreach name $removed {
-  if {[dict exists $base_places $name]
-      && [drives_signal [[ord::get_db] findMaster [lindex [dict get $base_places $name] 0]]]} {
-    lappend removed_gates $name
-  }
-}
-set moved_gates {}
-set new_flops {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_places $name]} {
-    if {[[$inst getMaster] isSequential]} {
-      lappend new_flops $name
-    }
-    continue
-  }
-  lassign [dict get $base_places $name] master location orient
-  if {[drives_signal [$inst getMaster]] && [[$inst getMaster] getName] ne $master
-      && [list [$inst getLocation] [$inst getOrient]] ne [list $location $orient]} {
-    lappend moved_gates $name
-  }
-}
-set text "# Frozen exceptions of the defect-hold revision, written by flow/eco_hold.tcl
-# at the end of the ECO for the database beside this file
-
-\[frozen\]
-except = \["
-foreach {title names} [list \
-    "Base gates that the patch removed" $removed_gates \
-    "Base gates that the repair resized and legalization moved" $moved_gates \
-    "New flops on spare sinks of the clock leaves" $new_flops] {
-  append text "\n  # $title"
-  foreach name [lsort -dictionary $names] {
-    append text "\n  \"[string map {\\ {}} $name]\","
-  }
-}
-append text "\n\]\n"
-set file [open $build_dir/frozen_except.toml w]
-puts -nonewline $file $text
-close $file
-puts "Listed [llength $removed_gates] removed gates, [llength $moved_gates] moved gates and\
-  [llength $new_flops] new flops in $build_dir/frozen_except.toml"
-
-set file [open $build_dir/reports/final_checks.rpt w]
-puts $file [expr {[llength $problems] ? [join $problems "\n"] : "no problem in the final checks"}]
-close $file
-puts [format "ECO took %.0f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
-if {[llength $open_nets]} {
-  error "routing: [join $problems {; }]"
-}
-foreach problem $problems {
-  puts "Final check: $problem"
-}
+puts "Proved the patched base: all [expr {[llength $keys] + [llength $register_keys]}] endpoints equal the revised netlist"

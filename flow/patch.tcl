@@ -6,6 +6,8 @@ namespace eval patch {
   variable functions {}
   variable cell_count 0
   variable net_count 0
+  variable register_alias {}
+  variable synthetic {}
 }
 
 # Value of a key in a dictionary, or a default
@@ -125,7 +127,7 @@ proc patch::model {block} {
     }
     set name [$inst getName]
     if {$kind eq "flop"} {
-      set key [register_key $name]
+      set key [lookup $::patch::register_alias $name [register_key $name]]
       if {[dict exists $registers $key]} {
         error "registers [dict get $registers $key] and $name share the key $key"
       }
@@ -185,7 +187,12 @@ proc patch::match_registers {} {
   variable base
   set revised_registers [dict get $revised registers]
   set base_registers [dict get $base registers]
-  set unmatched [lmap key [dict keys $base_registers] {expr {[dict exists $revised_registers $key] ? [continue] : $key}}]
+  set unmatched {}
+  dict for {key name} $base_registers {
+    if {![dict exists $revised_registers $key] && ![string match spare_* $name]} {
+      lappend unmatched $key
+    }
+  }
   set spare {}
   foreach key [dict keys $revised_registers] {
     if {![dict exists $base_registers $key]} {
@@ -892,7 +899,11 @@ proc patch::map {n} {
   }
   set entry [resolve $n]
   dict set memo $n $entry
-  if {[lindex $entry 0] eq "gate"} {
+  if {[lindex $entry 0] eq "logic"} {
+    foreach id [lindex [dict get $::patch::synthetic $n] 1] {
+      map $id
+    }
+  } elseif {[lindex $entry 0] eq "gate"} {
     set inst [lindex $entry 1]
     lassign [master_kind [$inst getMaster]] kind inputs
     foreach pin $inputs {
@@ -913,6 +924,9 @@ proc patch::resolve {n} {
   if {$n eq ""} {
     return {const 0}
   }
+  if {[dict exists $::patch::synthetic $n]} {
+    return [list logic $n]
+  }
   set variables [dict get $revised variables]
   if {[dict exists $variables $n]} {
     set key [dict get $variables $n]
@@ -930,12 +944,9 @@ proc patch::resolve {n} {
       return [list const $value]
     }
   }
-  if {[ones $signature] < 24 || [ones [complement $signature]] < 24} {
-    set drivers [dict get $revised drivers]
-    if {[dict exists $drivers $n] && [lindex [master_kind [[dict get $drivers $n] getMaster]] 0] eq "gate"} {
-      return [list gate [dict get $drivers $n]]
-    }
-  }
+  # A rare signal matches many unrelated nets by chance, so it reuses a base
+  # net only where a few match, and each of them must still be proved
+  set rare [expr {[ones $signature] < 24 || [ones [complement $signature]] < 24}]
   set dependent [dict exists $::patch::revised_dependent $n]
   foreach kind {class inverse} key [list $signature [complement $signature]] {
     if {[dict exists $index $key]} {
@@ -945,7 +956,7 @@ proc patch::resolve {n} {
           lappend members $id
         }
       }
-      if {[llength $members]} {
+      if {[llength $members] && (!$rare || [llength $members] <= 8)} {
         return [list $kind $members]
       }
     }
@@ -1896,4 +1907,553 @@ proc patch::route_open_nets {} {
   detailed_route -output_drc $::drc_report -verbose 1
   filler_placement $::fill_cells
   connect_supplies
+}
+
+# Functions of the gates that the patch adds to the revised model
+namespace eval patch::f {
+  proc hold_select {q d enable} {
+    expr {(($enable & $d) | (~$enable & $q)) & $::patch::mask}
+  }
+  proc guard_or {signal guard} {
+    expr {($signal | $guard) & $::patch::mask}
+  }
+  proc guard_and {signal guard} {
+    expr {($signal & ~$guard) & $::patch::mask}
+  }
+  proc inverter {a} {
+    expr {~$a & $::patch::mask}
+  }
+}
+
+# Add a gate to the revised model with its signatures. Its id is a name of
+# its own, so that it never meets a net id of either block.
+proc patch::add_gate {id function inputs} {
+  variable revised
+  variable synthetic
+  variable revised_signature
+  variable restricted_signature
+  set gates [dict get $revised gates]
+  lappend gates [list $id ::patch::f::$function $inputs]
+  dict set revised gates $gates
+  dict set synthetic $id [list ::patch::f::$function $inputs]
+  foreach name {revised_signature restricted_signature} {
+    set words {}
+    set count [llength [lindex [dict values [set $name]] 0]]
+    for {set batch 0} {$batch < $count} {incr batch} {
+      set arguments [lmap input $inputs {lindex [dict get [set $name] $input] $batch}]
+      lappend words [::patch::f::$function {*}$arguments]
+    }
+    dict set $name $id $words
+  }
+  return $id
+}
+
+# Give every new register behind a clock gate a hold select on the gate's
+# enable, since its spare flop runs on the free clock. Returns the revised
+# data net of each new register.
+proc patch::hold_selects {work} {
+  variable revised
+  variable new_registers
+  set block [dict get $revised block]
+  set data {}
+  set selects {}
+  foreach key $new_registers {
+    set flop [$block findInst [dict get $revised registers $key]]
+    set d [[[$flop findITerm D] getNet] getId]
+    set q [[[$flop findITerm Q] getNet] getId]
+    set gate [driver [[$flop findITerm CLK] getNet]]
+    dict set data $key $d
+    if {$gate ne "NULL" && [lindex [master_kind [$gate getMaster]] 0] eq "clock_gate"} {
+      set enable [[[$gate findITerm GATE] getNet] getId]
+      lappend selects [list $key [add_gate hold[llength $selects] hold_select [list $q $d $enable]] $d]
+    }
+  }
+
+  # Drop a select where the register's own enable already holds it whenever
+  # the clock gate is shut
+  set pairs [lmap select $selects {list [lindex $select 1] [lindex $select 2] 0}]
+  foreach select $selects flag [prove $revised $revised $pairs $work] {
+    lassign $select key id
+    if {!$flag} {
+      dict set data $key $id
+      dict set revised endpoints $key/D $id
+    }
+  }
+  puts "[llength $selects] new registers lie behind a clock gate, [llength [lsearch -all -not -regexp [dict values $data] {^[0-9]+$}]] need a hold select"
+  return $data
+}
+
+# Revised nets that depend on the new registers alone, with their value when
+# the registers are 0
+proc patch::register_functions {} {
+  variable revised
+  variable new_registers
+  variable revised_signature
+  variable restricted_signature
+  variable mask
+  set alone {}
+  set other {}
+  dict for {id key} [dict get $revised variables] {
+    if {$key in $new_registers} {
+      dict set alone $id 1
+    } elseif {$key ne "const:0"} {
+      dict set other $id 1
+    }
+  }
+  set result {}
+  foreach gate [dict get $revised gates] {
+    lassign $gate output function inputs
+    set mixed 0
+    set reads 0
+    foreach id $inputs {
+      if {[dict exists $other $id]} {
+        set mixed 1
+      } elseif {[dict exists $alone $id]} {
+        set reads 1
+      }
+    }
+    if {$mixed || !$reads} {
+      dict set other $output 1
+      continue
+    }
+    dict set alone $output 1
+    set value [lsort -unique [dict get $restricted_signature $output]]
+    set full [lsort -unique [dict get $revised_signature $output]]
+    if {[llength $value] == 1 && $value in [list 0 $mask] && [llength $full] > 1} {
+      lappend result [list $output [expr {$value == 0 ? 0 : 1}]]
+    }
+  }
+  return $result
+}
+
+# Reader pins of a base net and of the buffers after it that a move takes:
+# gates whose output reaches changed endpoints only, gates that reach both
+# kinds if mixed is set, and changed endpoints. Returns {inst pin} pairs.
+proc patch::movable_readers {net reach changed mixed} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    lassign [master_kind [$inst getMaster]] kind inputs outputs
+    if {$kind ne "gate"} {
+      set key [expr {$kind eq "flop" ? [register_key [$inst getName]] : "pin:[$inst getName]"}]
+      if {"$key/$pin" in $changed} {
+        lappend pins [list $inst $pin]
+      }
+      continue
+    }
+    set output [[$inst findITerm [lindex $outputs 0]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set flags [lookup $reach [$output getId] 0]
+    if {$flags == 3 && [regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]]} {
+      lappend pins {*}[movable_readers $output $reach $changed $mixed]
+    } elseif {$flags == 1 || ($flags == 3 && $mixed)} {
+      lappend pins [list $inst $pin]
+    }
+  }
+  return $pins
+}
+
+# Look for guarded signals: a base register or port output whose readers on
+# the changed side take the signal ORed with a function of the new registers
+# (or ANDed with its complement), where that function covers every
+# difference of the endpoints it fixes. Only the reader pins move, and the
+# base's own net keeps its other readers. A move is kept when no unchanged
+# endpoint changes and the proof finds fewer changed endpoints. Returns the
+# moves and the endpoints that still differ, and leaves the base model
+# edited.
+proc patch::guard_moves {changed prover {trials 200}} {
+  variable base
+  variable revised
+  variable batches
+  variable revised_signature
+  variable base_signature
+  variable mask
+  variable block
+  set count [llength $batches]
+  set zero [lrepeat $count 0]
+
+  # Differences of the changed endpoints
+  set revised_endpoints [dict get $revised endpoints]
+  set differences {}
+  foreach key $changed {
+    set base_id [dict get $base endpoints $key]
+    set revised_id [dict get $revised_endpoints $key]
+    set base_words [expr {$base_id eq "" ? $zero : [dict get $base_signature $base_id]}]
+    set revised_words [expr {$revised_id eq "" ? $zero : [dict get $revised_signature $revised_id]}]
+    dict set differences $key [lmap a $base_words b $revised_words {expr {$a ^ $b}}]
+  }
+
+  # Guards: functions of the new registers that are 0 with the registers at
+  # 0, so that the guarded signal equals the base's in the restricted model
+  set guards {}
+  set seen {}
+  foreach entry [register_functions] {
+    lassign $entry id value
+    set words [dict get $revised_signature $id]
+    if {$value} {
+      set words [complement $words]
+    }
+    if {[dict exists $seen $words]} {
+      continue
+    }
+    dict set seen $words 1
+    set covered {}
+    dict for {key difference} $differences {
+      set inside 1
+      foreach d $difference g $words {
+        if {$d & ~$g} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside && [lsort -unique $difference] ne 0} {
+        lappend covered $difference
+      }
+    }
+    if {[llength $covered]} {
+      lappend guards [list $id $value $covered]
+    }
+  }
+
+  # Rank the signals for each guard by the endpoints whose differences they
+  # fit: for OR a signal that is 0 wherever the endpoint differs, for AND one
+  # that is 1 there
+  set revised_of {}
+  dict for {id key} [dict get $revised variables] {
+    dict set revised_of $key $id
+  }
+  lassign [reach $changed] readers reach
+  set candidates {}
+  foreach {id key} [dict get $base variables] {
+    if {!([lookup $reach $id 0] & 1) || ![dict exists $revised_of $key] || ![string is integer $id]} {
+      continue
+    }
+    set words [dict get $base_signature $id]
+    foreach guard $guards {
+      lassign $guard guard_id inverted covered
+      set fits {or 0 and 0}
+      foreach difference $covered {
+        foreach form {or and} {
+          set fit 1
+          foreach w $words d $difference {
+            if {($form eq "or" && ($w & $d)) || ($form eq "and" && ($d & ~$w))} {
+              set fit 0
+              break
+            }
+          }
+          dict incr fits $form $fit
+        }
+      }
+      dict for {form count} $fits {
+        if {$count} {
+          lappend candidates [list $count $id [dict get $revised_of $key] $guard_id $inverted $form]
+        }
+      }
+    }
+  }
+  set candidates [lsort -integer -decreasing -index 0 $candidates]
+
+  set moves {}
+  set tried 0
+  foreach candidate $candidates {
+    if {$tried >= $trials || ![llength $changed]} {
+      break
+    }
+    lassign $candidate count id revised_id guard_id inverted form
+
+    foreach mixed {1 0} {
+      incr tried
+      set result [try_guard $id $revised_id $guard_id $inverted $form $mixed $changed $reach $prover]
+      if {[llength $result]} {
+        lassign $result changed move
+        lappend moves $move
+        lassign [reach $changed] readers reach
+        puts "Guarded the readers of [lindex $move 0] with [lindex $move 1] ([lindex $move 2]) at\
+          [llength [lindex $move 4]] pins, [llength $changed] endpoints still differ"
+        break
+      }
+    }
+  }
+  puts "Tried $tried guarded signals of [llength $candidates] candidates"
+  return [list $moves $changed]
+}
+
+# Try one guarded signal. Returns the endpoints that still differ and the
+# move, or nothing if the move is refused.
+proc patch::try_guard {id revised_id guard_id inverted form mixed changed reach prover} {
+  variable base
+  variable batches
+  variable revised_signature
+  variable base_signature
+  variable block
+  variable revised
+  variable synthetic
+  set count [llength $batches]
+  set net [odb::dbNet_getNet $block $id]
+  set pins [movable_readers $net $reach $changed $mixed]
+  if {![llength $pins]} {
+    return {}
+  }
+
+  # Make the guarded signal in the revised model
+  set saved_synthetic $synthetic
+  set saved_revised $revised
+  set index [dict size $synthetic]
+  set guard $guard_id
+  if {$inverted} {
+    set guard [add_gate guard_inverse$index inverter [list $guard_id]]
+  }
+  set signal [add_gate guarded$index [expr {$form eq "or" ? "guard_or" : "guard_and"}] [list $revised_id $guard]]
+
+  # Rewire the reader pins in a copy of the base model
+  set moved {}
+  set endpoints [dict get $base endpoints]
+  set swapped {}
+  foreach entry $pins {
+    lassign $entry inst pin
+    lassign [master_kind [$inst getMaster]] kind inputs outputs
+    if {$kind eq "gate"} {
+      set output [[[$inst findITerm [lindex $outputs 0]] getNet] getId]
+      dict lappend moved $output [lsearch $inputs $pin]
+    } else {
+      set key [expr {$kind eq "flop" ? [register_key [$inst getName]] : "pin:[$inst getName]"}]
+      dict set endpoints "$key/$pin" r$signal
+      dict set swapped "$key/$pin" 1
+    }
+  }
+  set gates {}
+  set touched $moved
+  set words {}
+  foreach gate [dict get $base gates] {
+    lassign $gate output function inputs
+    if {[dict exists $moved $output]} {
+      foreach position [dict get $moved $output] {
+        lset inputs $position r$signal
+      }
+      set gate [list $output $function $inputs]
+    }
+    lappend gates $gate
+    set recompute [dict exists $moved $output]
+    foreach input $inputs {
+      if {[dict exists $words $input]} {
+        set recompute 1
+      }
+    }
+    if {!$recompute} {
+      continue
+    }
+    set result {}
+    for {set batch 0} {$batch < $count} {incr batch} {
+      set arguments {}
+      foreach input $inputs {
+        if {$input eq ""} {
+          lappend arguments 0
+        } elseif {[string index $input 0] eq "r"} {
+          lappend arguments [lindex [dict get $revised_signature [string range $input 1 end]] $batch]
+        } elseif {[dict exists $words $input]} {
+          lappend arguments [lindex [dict get $words $input] $batch]
+        } else {
+          lappend arguments [lindex [dict get $base_signature $input] $batch]
+        }
+      }
+      lappend result [$function {*}$arguments]
+    }
+    dict set words $output $result
+  }
+
+  # Compare every endpoint that the move reaches
+  set revised_endpoints [dict get $revised endpoints]
+  set affected {}
+  set fixed 0
+  set broken 0
+  dict for {key endpoint} $endpoints {
+    if {[dict exists $swapped $key]} {
+      set word [dict get $revised_signature $signal]
+    } elseif {[dict exists $words $endpoint]} {
+      set word [dict get $words $endpoint]
+    } else {
+      continue
+    }
+    if {![dict exists $revised_endpoints $key]} {
+      continue
+    }
+    set revised_endpoint [dict get $revised_endpoints $key]
+    set expected [expr {$revised_endpoint eq "" ? [lrepeat $count 0] : [dict get $revised_signature $revised_endpoint]}]
+    lappend affected $key
+    if {$key in $changed} {
+      incr fixed [expr {$word eq $expected}]
+    } elseif {$word ne $expected} {
+      incr broken
+    }
+  }
+
+  if {!$fixed || $broken} {
+    set synthetic $saved_synthetic
+    set revised $saved_revised
+    return {}
+  }
+
+  # Keep the move if the proof agrees
+  set saved $base
+  dict set base gates $gates
+  dict set base endpoints $endpoints
+  set remaining [dict keys [$prover $affected $base]]
+  set left [lmap key $changed {expr {$key in $affected && $key ni $remaining ? [continue] : $key}}]
+  if {[llength [lmap key $remaining {expr {$key in $changed ? [continue] : $key}}]]
+      || [llength $left] >= [llength $changed]} {
+    set base $saved
+    set synthetic $saved_synthetic
+    set revised $saved_revised
+    return {}
+  }
+  dict for {output list} $words {
+    dict set base_signature $output $list
+  }
+  set pin_names [lmap entry $pins {string cat [[lindex $entry 0] getName] / [lindex $entry 1]}]
+  set guard_name [expr {[string is integer $guard_id] ? [[odb::dbNet_getNet [dict get $revised block] $guard_id] getName] : $guard_id}]
+  return [list $left [list [$net getName] $guard_name $form $signal $pin_names $pins]]
+}
+
+# Write the planned logic as one BLIF model from base nets and new register
+# outputs to the roots that need new logic. Returns the roots written.
+proc patch::write_patch {path roots} {
+  variable memo
+  variable synthetic
+  set inputs {}
+  set nodes {}
+  foreach {n entry} $memo {
+    lassign $entry kind value
+    switch -- $kind {
+      const {
+        lappend nodes ".names n$n" {*}[expr {$value ? 1 : {}}]
+      }
+      class - register {
+        lappend inputs n$n
+      }
+      inverse {
+        lappend inputs i$n
+        lappend nodes ".names i$n n$n" "0 1"
+      }
+      gate {
+        set master [$value getMaster]
+        lassign [master_kind $master] kind pins outputs
+        foreach output $outputs {
+          set net [[$value findITerm $output] getNet]
+          if {$net ne "NULL" && [$net getId] == $n} {
+            set function ::patch::f::[$master getName]__$output
+          }
+        }
+        set ids [lmap pin $pins {
+          set net [[$value findITerm $pin] getNet]
+          expr {$net eq "NULL" ? "" : [$net getId]}
+        }]
+        lappend nodes {*}[blif_node $function $ids n$n]
+      }
+      logic {
+        lassign [dict get $synthetic $n] function ids
+        lappend nodes {*}[blif_node $function $ids n$n]
+      }
+    }
+  }
+  set outputs {}
+  foreach n [lsort -unique $roots] {
+    if {[lindex [dict get $memo $n] 0] in {gate logic inverse const}} {
+      lappend outputs $n
+    }
+  }
+  set file [open $path w]
+  puts $file ".model patch"
+  puts $file ".inputs [join $inputs { }]"
+  puts $file ".outputs [join [lmap n $outputs {string cat n $n}] { }]"
+  puts $file ".names zero"
+  puts $file [join $nodes "\n"]
+  puts $file ".end"
+  close $file
+  return $outputs
+}
+
+proc patch::blif_node {function ids output} {
+  set names [lmap id $ids {expr {$id eq "" ? "zero" : "n$id"}}]
+  set lines [list ".names [join $names { }] $output"]
+  foreach row [cubes $function [llength $ids]] {
+    lappend lines [expr {[llength $ids] ? $row : "1"}]
+  }
+  return $lines
+}
+
+# Write a Liberty file that holds only the given cells of another
+proc patch::liberty_subset {source path cells} {
+  set file [open $source]
+  set lines [split [read $file] "\n"]
+  close $file
+  set starts [lsearch -all -regexp $lines {^\s*cell\s*\(}]
+  set text [lrange $lines 0 [lindex $starts 0]-1]
+  lappend starts [expr {[lsearch -regexp -start [lindex $starts end] $lines {^\}}]}]
+  foreach start [lrange $starts 0 end-1] end [lrange $starts 1 end] {
+    regexp {cell\s*\(\s*"?([^")\s]+)} [lindex $lines $start] match name
+    if {$name in $cells} {
+      lappend text {*}[lrange $lines $start $end-1]
+    }
+  }
+  lappend text "\}"
+  set file [open $path w]
+  puts $file [join $text "\n"]
+  close $file
+}
+
+# Map the patch model onto the given cells with ABC and read the result.
+# Several scripts are run and the one with the fewest cells is kept. Returns
+# a list of {master {pin name ...}}, with the names of the BLIF model, and a
+# dictionary of outputs that equal another name.
+proc patch::map_patch {blif liberty work} {
+  set resyn "balance; rewrite; refactor; balance; rewrite; rewrite -z; balance; refactor -z; rewrite -z; balance"
+  set scripts [list \
+    "strash; dch -f; map -a; topo" \
+    "strash; $resyn; dch -f; map -a; topo" \
+    "strash; dc2; dch -f; map -a; topo" \
+    "strash; $resyn; $resyn; dch -f; map -a; topo" \
+    "strash; $resyn; dch -f; amap; topo"]
+  set best {}
+  set index 0
+  foreach script $scripts {
+    set out $work/mapped$index.blif
+    exec yosys-abc -c "read_lib -w $liberty; read_blif $blif; $script; write_blif $out" > $work/map$index.log 2>@1
+    set result [read_mapped $out]
+    if {![llength $best] || [llength [lindex $result 0]] < [llength [lindex $best 0]]} {
+      set best $result
+    }
+    incr index
+  }
+  return $best
+}
+
+proc patch::read_mapped {path} {
+  set file [open $path]
+  set text [string map {"\\\n" ""} [read $file]]
+  close $file
+  set gates {}
+  set aliases {}
+  set lines [split $text "\n"]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [string trim [lindex $lines $index]]
+    if {[regexp {^\.gate\s+(\S+)\s+(.*)$} $line match master pins]} {
+      lappend gates [list $master [string map {= " "} $pins]]
+    } elseif {[regexp {^\.names\s+(.*)$} $line match names]} {
+      set body [string trim [lindex $lines $index+1]]
+      if {[llength $names] == 2 && $body eq "1 1"} {
+        dict set aliases [lindex $names 1] [lindex $names 0]
+      } elseif {[llength $names] == 1} {
+        dict set aliases [lindex $names 0] [expr {$body eq "1" ? "const1" : "const0"}]
+      } else {
+        error "unexpected node in $path: $line"
+      }
+    }
+  }
+  return [list $gates $aliases]
 }
