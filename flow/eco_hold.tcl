@@ -103,7 +103,8 @@ proc changed_endpoints {keys model} {
 set changed [changed_endpoints $keys $patch::base]
 puts "[dict size $changed] of [llength $keys] endpoints changed"
 
-# Guard the signals whose readers on the changed side see the new registers
+# Guard the signals whose readers on the changed side see the new registers,
+# and select the new registers into what is left
 lassign [patch::guard_moves [dict keys $changed] changed_endpoints] moves left
 set remaining {}
 foreach key $left {
@@ -111,13 +112,23 @@ foreach key $left {
 }
 puts "[llength $moves] signals guarded, [dict size $remaining] endpoints left to patch"
 
-
 # Plan the patch: the guarded signals, the remaining endpoints and the new
 # registers' inputs
 set patch::index [patch::index $block $patch::base_signature [patch::clock_nets $block {clk ring_clk}]]
 set roots [dict values $remaining]
+set guards {}
 foreach move $moves {
-  lappend roots [lindex $move 3]
+  lassign $move name description function output pin_names pins id inputs
+  set names [list b$id]
+  foreach input $inputs {
+    if {[string index $input 0] eq "r"} {
+      lappend roots [string range $input 1 end]
+      lappend names n[string range $input 1 end]
+    } else {
+      lappend names b$input
+    }
+  }
+  lappend guards [list $output $function $names]
 }
 dict for {key data} $register_data {
   set flop [$revised_block findInst [dict get $patch::revised registers $key]]
@@ -128,7 +139,7 @@ patch::plan $roots $work_dir
 # Map the new logic onto the spare cell types
 set spare_logic {sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
 patch::liberty_subset [lindex $libs(slow) 0] $work_dir/spares.lib $spare_logic
-set outputs [patch::write_patch $work_dir/patch.blif $roots]
+set outputs [patch::write_patch $work_dir/patch.blif $roots $guards]
 lassign [patch::map_patch $work_dir/patch.blif $work_dir/spares.lib $work_dir] mapped aliases
 set counts {}
 foreach gate $mapped {
@@ -224,7 +235,7 @@ foreach move $moves {
 }
 dict for {key n} $remaining {
   set iterm [patch::endpoint_pin $key]
-  dict lappend output_loads $n [list [$iterm getInst] [[$iterm getMTerm] getName]]
+  dict lappend output_loads n$n [list [$iterm getInst] [[$iterm getMTerm] getName]]
 }
 
 # Pick a spare of a master nearest to a point, from a unit group where one
@@ -260,7 +271,11 @@ proc take_spare {master x y} {
 # Points that a patch name is fixed to: a base net's nearest pin, the base
 # pins that an output drives, or an assigned cell
 proc name_points {name x y} {
-  global patch_memo
+  global patch_memo block
+  if {[regexp {^b([0-9]+)$} $name match id]} {
+    set ::patch::points_cache($id) [patch::net_points [odb::dbNet_getNet $block $id]]
+    return [list [lindex [patch::nearest $x $y $::patch::points_cache($id)] 0]]
+  }
   if {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
     lassign [dict get $patch_memo $n] type value
     if {($type eq "class" && $kind eq "n") || ($type eq "inverse" && $kind eq "i")} {
@@ -308,10 +323,8 @@ dict for {key data} $register_data {
       lassign [lindex $cells [lindex $reader 0]] master pins output_pin
       lappend pending [dict get $pins $output_pin]
     }
-    if {[regexp {^n(.+)$} $name match n]} {
-      foreach entry [patch::lookup $output_loads $n {}] {
-        lappend points [patch::centre [lindex $entry 0]]
-      }
+    foreach entry [patch::lookup $output_loads $name {}] {
+      lappend points [patch::centre [lindex $entry 0]]
     }
   }
   set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / max(1, [llength $points])}]
@@ -349,10 +362,8 @@ proc cell_points {index} {
           lappend points [dict get $position [lindex $reader 0]]
         }
       }
-      if {[regexp {^n(.+)$} $name match n]} {
-        foreach entry [patch::lookup $output_loads $n {}] {
-          lappend points [patch::centre [lindex $entry 0]]
-        }
+      foreach entry [patch::lookup $output_loads $name {}] {
+        lappend points [patch::centre [lindex $entry 0]]
       }
       dict for {key data} $::register_data {
         if {"n$data" eq $name} {
@@ -416,6 +427,9 @@ proc name_net {name x y} {
   if {[dict exists $driven_by $name]} {
     return [dict get $cell_nets [dict get $driven_by $name]]
   }
+  if {[regexp {^b([0-9]+)$} $name match id]} {
+    return [odb::dbNet_getNet $block $id]
+  }
   if {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
     lassign [dict get $patch_memo $n] type value
     if {($type eq "class" && $kind eq "n") || ($type eq "inverse" && $kind eq "i")} {
@@ -435,11 +449,11 @@ dict for {index spare} $assigned {
     }
   }
 }
-dict for {n entries} $output_loads {
+dict for {name entries} $output_loads {
   foreach entry $entries {
     lassign $entry inst pin
     lassign [patch::centre $inst] x y
-    move_pin [$inst findITerm $pin] [name_net n$n $x $y]
+    move_pin [$inst findITerm $pin] [name_net $name $x $y]
   }
 }
 set reset_rewired 0
@@ -479,3 +493,251 @@ if {[dict size $unproved]} {
   error "[dict size $unproved] endpoints of the patched base are not proved equal, for example [lrange [dict keys $unproved] 0 4]"
 }
 puts "Proved the patched base: all [expr {[llength $keys] + [llength $register_keys]}] endpoints equal the revised netlist"
+
+# Route the touched nets again on Metal2 to Metal5. Fill stays, and no
+# antenna diode may be added, so the counts are only reported.
+proc reroute_touched {} {
+  global block touched drc_report
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Rerouting [dict size $touched] nets"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  set touched {}
+}
+reroute_touched
+write_db $build_dir/7_1_patch.odb
+extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
+report_slack "After the patch"
+
+# Worst setup and hold slack of the paths through a net, in both modes
+proc net_slacks {net} {
+  set result {}
+  foreach path {max min} {
+    set worst ""
+    foreach mode {func shift} {
+      set ends [expr {$mode eq "func" ? [find_timing_paths -through $net -path_delay $path] \
+        : [with_shift_mode {find_timing_paths -through $net -path_delay $path}]}]
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+    }
+    lappend result $worst
+  }
+  return $result
+}
+
+# Nets of the patch: spare outputs and the nets they read or drive
+proc patch_nets {} {
+  global assigned register_flops
+  set names {}
+  foreach spare [concat [dict values $assigned] [dict values $register_flops]] {
+    foreach iterm [$spare getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ni {CLK SCD SCE}
+          && ![is_tie $net]} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [lsort [dict keys $names]]
+}
+
+# Mend hold on the patch's paths with spare delay cells, one in front of
+# each failing load pin of a patch net, nearest to that pin
+set delay_cells {}
+set hold_failures {}
+foreach name [patch_nets] {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    continue
+  }
+  lassign [net_slacks $net] setup hold
+  if {$hold ne "" && $hold < 0} {
+    lappend hold_failures $name
+  }
+}
+if {[llength $hold_failures]} {
+  global_route -start_incremental
+  foreach name $hold_failures {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slacks [lmap value [list [get_property $pin slack_min] [with_shift_mode {get_property $pin slack_min}]] {
+        expr {[string is double -strict $value] ? $value : [continue]}
+      }]
+      if {![llength $slacks] || [tcl::mathfunc::min {*}$slacks] >= 0} {
+        continue
+      }
+      lassign [patch::centre [$iterm getInst]] x y
+      set delay [take_spare sg13g2_dlygate4sd3_1 $x $y]
+      set output [odb::dbNet_create $block eco_hold_delay_[llength $delay_cells]]
+      move_pin [$delay findITerm A] $net
+      move_pin [$delay findITerm X] $output
+      move_pin $iterm $output
+      lappend delay_cells $delay
+    }
+  }
+  reroute_touched
+  write_db $build_dir/7_2_hold.odb
+  extract_saved $build_dir/7_2_hold.odb $build_dir/7_2_hold
+  report_slack "After the delay cells"
+}
+puts "[llength $hold_failures] patch nets missed hold, [llength $delay_cells] spare delay cells taken"
+set setup_slack [sta::worst_slack -max]
+set hold_slack [hold_slack]
+set report $build_dir/reports/route_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts [format "Timing is not met after the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+}
+
+# Check that every base cell kept its master, name and place
+set cell_changes {}
+set now {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  if {![dict exists $base_places $name]} {
+    lappend cell_changes "$name added"
+  } elseif {[dict get $base_places $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend cell_changes "$name changed"
+  }
+}
+foreach name [dict keys $base_places] {
+  if {![dict exists $now $name]} {
+    lappend cell_changes "$name removed"
+  }
+}
+
+# Final checks
+set problems {}
+if {[llength $cell_changes]} {
+  lappend problems "[llength $cell_changes] base cells changed, for example [lrange $cell_changes 0 4]"
+}
+check_placement
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+set antenna_nets [check_antennas -report_file $build_dir/reports/antenna.rpt]
+if {$antenna_nets} {
+  lappend problems "$antenna_nets nets break the antenna rules"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+if {$markers} {
+  lappend problems "$markers routing violations in $drc_report"
+}
+set open_nets [open_nets]
+if {[llength $open_nets]} {
+  lappend problems "[llength $open_nets] nets are not routed, for example [lrange $open_nets 0 4]"
+}
+puts "ECO finished with $antenna_nets antenna nets and $markers routing violations"
+
+# List the chains, with the spare flops where they stand
+set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
+puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
+
+# Report the patch
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  return [expr {[$wire getLength] / double([[ord::get_db_block] getDefUnits])}]
+}
+set report $build_dir/reports/eco_patch.rpt
+set file [open $report w]
+puts $file "Defect-hold patch in metal on $base_dir/final.odb\n"
+puts $file "[dict size $changed] changed endpoints, [llength $patch::new_registers] new registers"
+puts $file "\nSignals whose readers on the changed side take a guarded copy"
+foreach move $moves {
+  lassign $move name description function output pins
+  puts $file "  $name, $description, at [join $pins {, }]"
+}
+puts $file "\nEndpoints patched one by one"
+foreach key [lsort [dict keys $remaining]] {
+  puts $file "  $key"
+}
+set used {}
+foreach spare [concat [dict values $assigned] [dict values $register_flops] $delay_cells] {
+  regexp {^spare_(\d+)_} [$spare getName] match group
+  dict lappend used $group [regsub {^sg13g2_} [[$spare getMaster] getName] {}]
+}
+puts $file "\n[llength [concat {*}[dict values $used]]] spare cells used, no cell added, removed, moved or resized"
+puts $file [format "  %-6s %-10s %s" group kind cells]
+foreach group [lsort -integer [dict keys $used]] {
+  set types {}
+  foreach type [dict get $used $group] {
+    dict incr types $type
+  }
+  puts $file [format "  %-6s %-10s %s" $group [dict get $group_kind $group] \
+    [join [lmap {type count} $types {string cat $count " " $type}] {, }]]
+}
+puts $file "\nNew registers on spare flops"
+dict for {key spare} $register_flops {
+  puts $file "  [string range $key 4 end] on [$spare getName], [expr {[string is integer [dict get $register_data $key]] ? {own enable} : {hold select}}]"
+}
+set longest {0 none}
+puts $file "\nPatch nets: wire (um), worst setup and hold slack (ns) of both modes"
+foreach name [patch_nets] {
+  set net [$block findNet $name]
+  set length [wire_length $net]
+  if {$length > [lindex $longest 0]} {
+    set longest [list $length $name]
+  }
+  lassign [net_slacks [get_nets -quiet $name]] setup hold
+  puts $file [format "  %-50s %8.1f %8s %8s" $name $length \
+    [expr {$setup eq "" ? "-" : [format %.3f $setup]}] [expr {$hold eq "" ? "-" : [format %.3f $hold]}]]
+}
+puts $file [format "\nLongest patch net: %s, %.1f um" [lindex $longest 1] [lindex $longest 0]]
+puts $file [format "Design: setup %.3f ns, hold %.3f ns, %d antenna nets, %d routing violations" \
+  $setup_slack $hold_slack $antenna_nets $markers]
+close $file
+puts "Used [llength [concat {*}[dict values $used]]] spare cells, see $report"
+
+# Save the database and extract it in a session of its own, as the base's
+# final database is
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+save_image -width 1600 $build_dir/reports/final.png
+extract_saved $build_dir/final.odb $build_dir/final
+
+# The patch changes wiring alone, so sign-off's frozen check needs no
+# exception
+set file [open $build_dir/frozen_except.toml w]
+puts $file "# Written by flow/eco_hold.tcl: a metal-only patch leaves every base cell as it was\n"
+puts $file "\[frozen\]\nexcept = \[\]"
+close $file
+
+set file [open $build_dir/reports/final_checks.rpt w]
+puts $file [expr {[llength $problems] ? [join $problems "\n"] : "no problem in the final checks"}]
+close $file
+puts [format "ECO took %.0f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
+if {[llength $open_nets] || [llength $cell_changes]} {
+  error [join $problems {; }]
+}
+foreach problem $problems {
+  puts "Final check: $problem"
+}

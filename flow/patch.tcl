@@ -1909,7 +1909,7 @@ proc patch::route_open_nets {} {
   connect_supplies
 }
 
-# Functions of the gates that the patch adds to the revised model
+# Functions of the gates that the patch adds to either model
 namespace eval patch::f {
   proc hold_select {q d enable} {
     expr {(($enable & $d) | (~$enable & $q)) & $::patch::mask}
@@ -1917,11 +1917,26 @@ namespace eval patch::f {
   proc guard_or {signal guard} {
     expr {($signal | $guard) & $::patch::mask}
   }
-  proc guard_and {signal guard} {
-    expr {($signal & ~$guard) & $::patch::mask}
+  proc guard_or_inverse {signal guard} {
+    expr {($signal | ~$guard) & $::patch::mask}
   }
-  proc inverter {a} {
-    expr {~$a & $::patch::mask}
+  proc guard_and {signal guard} {
+    expr {$signal & ~$guard & $::patch::mask}
+  }
+  proc guard_and_inverse {signal guard} {
+    expr {$signal & $guard & $::patch::mask}
+  }
+  proc select_or {signal register select} {
+    expr {($signal | ($register & $select)) & $::patch::mask}
+  }
+  proc select_or_inverse {signal register select} {
+    expr {($signal | (~$register & $select)) & $::patch::mask}
+  }
+  proc select_and {signal register select} {
+    expr {$signal & ~($register & $select) & $::patch::mask}
+  }
+  proc select_and_inverse {signal register select} {
+    expr {$signal & ~(~$register & $select) & $::patch::mask}
   }
 }
 
@@ -2059,21 +2074,21 @@ proc patch::movable_readers {net reach changed mixed} {
   return $pins
 }
 
-# Look for guarded signals: a base register or port output whose readers on
-# the changed side take the signal ORed with a function of the new registers
-# (or ANDed with its complement), where that function covers every
-# difference of the endpoints it fixes. Only the reader pins move, and the
-# base's own net keeps its other readers. A move is kept when no unchanged
-# endpoint changes and the proof finds fewer changed endpoints. Returns the
-# moves and the endpoints that still differ, and leaves the base model
-# edited.
+# Look for guarded signals. The readers on the changed side of a base signal
+# take a new gate that ORs the signal with a guard (or ANDs it with the
+# guard's complement), while its other readers keep it. A guard is a revised
+# net that depends on the new registers alone and is 0 with them at 0, or a
+# new register ANDed with a base net, for an endpoint that differs only
+# where that register is set. A move is kept when no unchanged endpoint
+# changes and the proof finds fewer changed endpoints. Returns the moves and
+# the endpoints that still differ, and leaves the base model edited.
 proc patch::guard_moves {changed prover {trials 200}} {
   variable base
   variable revised
   variable batches
   variable revised_signature
   variable base_signature
-  variable mask
+  variable new_registers
   variable block
   set count [llength $batches]
   set zero [lrepeat $count 0]
@@ -2082,15 +2097,10 @@ proc patch::guard_moves {changed prover {trials 200}} {
   set revised_endpoints [dict get $revised endpoints]
   set differences {}
   foreach key $changed {
-    set base_id [dict get $base endpoints $key]
-    set revised_id [dict get $revised_endpoints $key]
-    set base_words [expr {$base_id eq "" ? $zero : [dict get $base_signature $base_id]}]
-    set revised_words [expr {$revised_id eq "" ? $zero : [dict get $revised_signature $revised_id]}]
-    dict set differences $key [lmap a $base_words b $revised_words {expr {$a ^ $b}}]
+    dict set differences $key [lmap a [endpoint_words base $key] b [endpoint_words revised $key] {expr {$a ^ $b}}]
   }
 
-  # Guards: functions of the new registers that are 0 with the registers at
-  # 0, so that the guarded signal equals the base's in the restricted model
+  # Guards that cover the differences of some endpoints
   set guards {}
   set seen {}
   foreach entry [register_functions] {
@@ -2105,14 +2115,7 @@ proc patch::guard_moves {changed prover {trials 200}} {
     dict set seen $words 1
     set covered {}
     dict for {key difference} $differences {
-      set inside 1
-      foreach d $difference g $words {
-        if {$d & ~$g} {
-          set inside 0
-          break
-        }
-      }
-      if {$inside && [lsort -unique $difference] ne 0} {
+      if {[subset $difference $words] && [lsort -unique $difference] ne 0} {
         lappend covered $difference
       }
     }
@@ -2121,38 +2124,28 @@ proc patch::guard_moves {changed prover {trials 200}} {
     }
   }
 
-  # Rank the signals for each guard by the endpoints whose differences they
-  # fit: for OR a signal that is 0 wherever the endpoint differs, for AND one
-  # that is 1 there
-  set revised_of {}
-  dict for {id key} [dict get $revised variables] {
-    dict set revised_of $key $id
-  }
+  # Rank the base cut points for each guard by the endpoints whose
+  # differences they fit: for OR a signal that is 0 wherever the endpoint
+  # differs, for AND one that is 1 there
   lassign [reach $changed] readers reach
   set candidates {}
-  foreach {id key} [dict get $base variables] {
-    if {!([lookup $reach $id 0] & 1) || ![dict exists $revised_of $key] || ![string is integer $id]} {
+  dict for {id key} [dict get $base variables] {
+    if {!([lookup $reach $id 0] & 1) || ![string is integer $id]} {
       continue
     }
     set words [dict get $base_signature $id]
+    set inverse [complement $words]
     foreach guard $guards {
-      lassign $guard guard_id inverted covered
+      lassign $guard guard_id value covered
       set fits {or 0 and 0}
       foreach difference $covered {
-        foreach form {or and} {
-          set fit 1
-          foreach w $words d $difference {
-            if {($form eq "or" && ($w & $d)) || ($form eq "and" && ($d & ~$w))} {
-              set fit 0
-              break
-            }
-          }
-          dict incr fits $form $fit
-        }
+        dict incr fits or [subset $difference $inverse]
+        dict incr fits and [subset $difference $words]
       }
-      dict for {form count} $fits {
-        if {$count} {
-          lappend candidates [list $count $id [dict get $revised_of $key] $guard_id $inverted $form]
+      dict for {form fit} $fits {
+        if {$fit} {
+          set function guard_$form[expr {$value ? "_inverse" : ""}]
+          lappend candidates [list $fit $id $function [list r$guard_id]]
         }
       }
     }
@@ -2165,51 +2158,159 @@ proc patch::guard_moves {changed prover {trials 200}} {
     if {$tried >= $trials || ![llength $changed]} {
       break
     }
-    lassign $candidate count id revised_id guard_id inverted form
-
+    lassign $candidate fit id function inputs
     foreach mixed {1 0} {
       incr tried
-      set result [try_guard $id $revised_id $guard_id $inverted $form $mixed $changed $reach $prover]
+      set result [try_guard $id $function $inputs $mixed $changed $reach $prover]
       if {[llength $result]} {
         lassign $result changed move
         lappend moves $move
         lassign [reach $changed] readers reach
-        puts "Guarded the readers of [lindex $move 0] with [lindex $move 1] ([lindex $move 2]) at\
-          [llength [lindex $move 4]] pins, [llength $changed] endpoints still differ"
+        puts "Guarded the readers of [lindex $move 0] with [lindex $move 1] at [llength [lindex $move 4]] pins,\
+          [llength $changed] endpoints still differ"
         break
       }
     }
   }
   puts "Tried $tried guarded signals of [llength $candidates] candidates"
+
+  # Select a new register into a remaining endpoint with a base net
+  set register_net {}
+  dict for {id key} [dict get $revised variables] {
+    dict set register_net $key $id
+  }
+  set endpoints [dict get $base endpoints]
+  foreach key $changed {
+    set id [dict get $endpoints $key]
+    if {![string is integer -strict $id]} {
+      continue
+    }
+    set target [endpoint_words revised $key]
+    set signal [dict get $base_signature $id]
+    set lost [lmap t $target b $signal {expr {$b & ~$t}}]
+    set gained [lmap t $target b $signal {expr {$t & ~$b}}]
+    if {[lsort -unique $lost] eq 0} {
+      set form or
+      set needed $gained
+    } elseif {[lsort -unique $gained] eq 0} {
+      set form and
+      set needed $lost
+    } else {
+      continue
+    }
+    set done 0
+    foreach register $new_registers {
+      set q [dict get $register_net $register]
+      foreach inverted {0 1} {
+        set words [expr {$inverted ? [complement [dict get $revised_signature $q]] : [dict get $revised_signature $q]}]
+        if {$done || ![subset $needed $words]} {
+          continue
+        }
+
+        # The select must cover what the endpoint needs and stay 0 where the
+        # register is set and the endpoint must not change
+        set forbidden [lmap w $words t $target b $signal {
+          expr {$form eq "or" ? ($w & ~$t) : ($w & $t)}
+        }]
+        set inst [[endpoint_pin $key] getInst]
+        lassign [centre $inst] x y
+        set selects {}
+        dict for {s words} $base_signature {
+          if {![string is integer $s] || ![subset $needed $words]} {
+            continue
+          }
+          set clear 1
+          foreach w $words f $forbidden {
+            if {$w & $f} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set driver [driver [odb::dbNet_getNet $block $s]]
+            if {$driver ne "NULL"} {
+              lassign [centre $driver] dx dy
+              lappend selects [list [expr {abs($dx - $x) + abs($dy - $y)}] $s]
+            }
+          }
+        }
+        set function select_$form[expr {$inverted ? "_inverse" : ""}]
+        foreach entry [lrange [lsort -real -index 0 $selects] 0 9] {
+          set result [try_guard $id $function [list r$q [lindex $entry 1]] 0 $changed $reach $prover]
+          if {[llength $result]} {
+            lassign $result changed move
+            lappend moves $move
+            lassign [reach $changed] readers reach
+            puts "Selected [lindex $move 1] into $key, [llength $changed] endpoints still differ"
+            set done 1
+            break
+          }
+        }
+      }
+    }
+  }
   return [list $moves $changed]
 }
 
-# Try one guarded signal. Returns the endpoints that still differ and the
-# move, or nothing if the move is refused.
-proc patch::try_guard {id revised_id guard_id inverted form mixed changed reach prover} {
+# Pattern words of an endpoint in a model
+proc patch::endpoint_words {side key} {
+  set id [dict get [dict get [set ::patch::$side] endpoints] $key]
+  if {$id eq ""} {
+    return [lrepeat [llength $::patch::batches] 0]
+  }
+  if {$side eq "revised" || [string index $id 0] eq "r"} {
+    return [dict get $::patch::revised_signature [string trimleft $id r]]
+  }
+  return [dict get $::patch::base_signature $id]
+}
+
+# Tell whether every bit of one signature is set in another
+proc patch::subset {inner outer} {
+  foreach i $inner o $outer {
+    if {$i & ~$o} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Try one guarded signal: a new base gate of the given function on the
+# signal and the guard inputs (r<id> for a revised net, else a base net).
+# Returns the endpoints that still differ and the move, or nothing if the
+# move is refused.
+proc patch::try_guard {id function inputs mixed changed reach prover} {
   variable base
   variable batches
   variable revised_signature
   variable base_signature
   variable block
   variable revised
-  variable synthetic
+  variable guard_count
   set count [llength $batches]
   set net [odb::dbNet_getNet $block $id]
   set pins [movable_readers $net $reach $changed $mixed]
   if {![llength $pins]} {
     return {}
   }
-
-  # Make the guarded signal in the revised model
-  set saved_synthetic $synthetic
-  set saved_revised $revised
-  set index [dict size $synthetic]
-  set guard $guard_id
-  if {$inverted} {
-    set guard [add_gate guard_inverse$index inverter [list $guard_id]]
+  if {![info exists guard_count]} {
+    set guard_count 0
   }
-  set signal [add_gate guarded$index [expr {$form eq "or" ? "guard_or" : "guard_and"}] [list $revised_id $guard]]
+  set output guard$guard_count
+
+  # Simulate the new gate
+  set arguments [concat [list $id] $inputs]
+  set result {}
+  for {set batch 0} {$batch < $count} {incr batch} {
+    set values [lmap argument $arguments {
+      if {[string index $argument 0] eq "r"} {
+        lindex [dict get $revised_signature [string range $argument 1 end]] $batch
+      } else {
+        lindex [dict get $base_signature $argument] $batch
+      }
+    }]
+    lappend result [::patch::f::$function {*}$values]
+  }
+  set words [dict create $output $result]
 
   # Rewire the reader pins in a copy of the base model
   set moved {}
@@ -2217,30 +2318,29 @@ proc patch::try_guard {id revised_id guard_id inverted form mixed changed reach 
   set swapped {}
   foreach entry $pins {
     lassign $entry inst pin
-    lassign [master_kind [$inst getMaster]] kind inputs outputs
+    lassign [master_kind [$inst getMaster]] kind pin_names outputs
     if {$kind eq "gate"} {
-      set output [[[$inst findITerm [lindex $outputs 0]] getNet] getId]
-      dict lappend moved $output [lsearch $inputs $pin]
+      set reader [[[$inst findITerm [lindex $outputs 0]] getNet] getId]
+      dict lappend moved $reader [lsearch $pin_names $pin]
     } else {
       set key [expr {$kind eq "flop" ? [register_key [$inst getName]] : "pin:[$inst getName]"}]
-      dict set endpoints "$key/$pin" r$signal
+      set key [lookup $::patch::register_alias [$inst getName] $key]
+      dict set endpoints "$key/$pin" $output
       dict set swapped "$key/$pin" 1
     }
   }
   set gates {}
-  set touched $moved
-  set words {}
   foreach gate [dict get $base gates] {
-    lassign $gate output function inputs
-    if {[dict exists $moved $output]} {
-      foreach position [dict get $moved $output] {
-        lset inputs $position r$signal
+    lassign $gate reader gate_function gate_inputs
+    if {[dict exists $moved $reader]} {
+      foreach position [dict get $moved $reader] {
+        lset gate_inputs $position $output
       }
-      set gate [list $output $function $inputs]
+      set gate [list $reader $gate_function $gate_inputs]
     }
     lappend gates $gate
-    set recompute [dict exists $moved $output]
-    foreach input $inputs {
+    set recompute [dict exists $moved $reader]
+    foreach input $gate_inputs {
       if {[dict exists $words $input]} {
         set recompute 1
       }
@@ -2250,52 +2350,41 @@ proc patch::try_guard {id revised_id guard_id inverted form mixed changed reach 
     }
     set result {}
     for {set batch 0} {$batch < $count} {incr batch} {
-      set arguments {}
-      foreach input $inputs {
+      set values {}
+      foreach input $gate_inputs {
         if {$input eq ""} {
-          lappend arguments 0
+          lappend values 0
         } elseif {[string index $input 0] eq "r"} {
-          lappend arguments [lindex [dict get $revised_signature [string range $input 1 end]] $batch]
+          lappend values [lindex [dict get $revised_signature [string range $input 1 end]] $batch]
         } elseif {[dict exists $words $input]} {
-          lappend arguments [lindex [dict get $words $input] $batch]
+          lappend values [lindex [dict get $words $input] $batch]
         } else {
-          lappend arguments [lindex [dict get $base_signature $input] $batch]
+          lappend values [lindex [dict get $base_signature $input] $batch]
         }
       }
-      lappend result [$function {*}$arguments]
+      lappend result [$gate_function {*}$values]
     }
-    dict set words $output $result
+    dict set words $reader $result
   }
+  lappend gates [list $output ::patch::f::$function $arguments]
 
   # Compare every endpoint that the move reaches
-  set revised_endpoints [dict get $revised endpoints]
   set affected {}
   set fixed 0
   set broken 0
   dict for {key endpoint} $endpoints {
-    if {[dict exists $swapped $key]} {
-      set word [dict get $revised_signature $signal]
-    } elseif {[dict exists $words $endpoint]} {
-      set word [dict get $words $endpoint]
-    } else {
+    if {![dict exists $words $endpoint] || ![dict exists [dict get $revised endpoints] $key]} {
       continue
     }
-    if {![dict exists $revised_endpoints $key]} {
-      continue
-    }
-    set revised_endpoint [dict get $revised_endpoints $key]
-    set expected [expr {$revised_endpoint eq "" ? [lrepeat $count 0] : [dict get $revised_signature $revised_endpoint]}]
     lappend affected $key
+    set same [expr {[dict get $words $endpoint] eq [endpoint_words revised $key]}]
     if {$key in $changed} {
-      incr fixed [expr {$word eq $expected}]
-    } elseif {$word ne $expected} {
+      incr fixed $same
+    } elseif {!$same} {
       incr broken
     }
   }
-
   if {!$fixed || $broken} {
-    set synthetic $saved_synthetic
-    set revised $saved_revised
     return {}
   }
 
@@ -2308,25 +2397,44 @@ proc patch::try_guard {id revised_id guard_id inverted form mixed changed reach 
   if {[llength [lmap key $remaining {expr {$key in $changed ? [continue] : $key}}]]
       || [llength $left] >= [llength $changed]} {
     set base $saved
-    set synthetic $saved_synthetic
-    set revised $saved_revised
     return {}
   }
-  dict for {output list} $words {
-    dict set base_signature $output $list
+  incr guard_count
+  dict for {reader list} $words {
+    dict set base_signature $reader $list
   }
+  set names [lmap argument $inputs {
+    if {[string index $argument 0] eq "r"} {
+      [odb::dbNet_getNet [dict get $revised block] [string range $argument 1 end]] getName
+    } else {
+      [odb::dbNet_getNet $block $argument] getName
+    }
+  }]
   set pin_names [lmap entry $pins {string cat [[lindex $entry 0] getName] / [lindex $entry 1]}]
-  set guard_name [expr {[string is integer $guard_id] ? [[odb::dbNet_getNet [dict get $revised block] $guard_id] getName] : $guard_id}]
-  return [list $left [list [$net getName] $guard_name $form $signal $pin_names $pins]]
+  return [list $left [list [$net getName] "$function of [join $names { and }]" $function $output $pin_names $pins \
+    $id $inputs]]
 }
 
 # Write the planned logic as one BLIF model from base nets and new register
-# outputs to the roots that need new logic. Returns the roots written.
-proc patch::write_patch {path roots} {
+# outputs to the roots that need new logic, and to the guard gates, given as
+# {name function inputs} with inputs named n<revised id> or b<base id>.
+# Returns the outputs written.
+proc patch::write_patch {path roots guards} {
   variable memo
   variable synthetic
   set inputs {}
   set nodes {}
+  set guard_outputs {}
+  foreach guard $guards {
+    lassign $guard name function names
+    foreach input $names {
+      if {[string index $input 0] eq "b" && $input ni $inputs} {
+        lappend inputs $input
+      }
+    }
+    lappend nodes ".names [join $names { }] $name" {*}[cubes ::patch::f::$function [llength $names]]
+    lappend guard_outputs $name
+  }
   foreach {n entry} $memo {
     lassign $entry kind value
     switch -- $kind {
@@ -2367,10 +2475,11 @@ proc patch::write_patch {path roots} {
       lappend outputs $n
     }
   }
+  set outputs [concat [lmap n $outputs {string cat n $n}] $guard_outputs]
   set file [open $path w]
   puts $file ".model patch"
   puts $file ".inputs [join $inputs { }]"
-  puts $file ".outputs [join [lmap n $outputs {string cat n $n}] { }]"
+  puts $file ".outputs [join $outputs { }]"
   puts $file ".names zero"
   puts $file [join $nodes "\n"]
   puts $file ".end"
