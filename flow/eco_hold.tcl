@@ -103,6 +103,11 @@ proc changed_endpoints {keys model} {
 set changed [changed_endpoints $keys $patch::base]
 puts "[dict size $changed] of [llength $keys] endpoints changed"
 
+# Add patterns that tell apart the changed endpoints that the random ones
+# missed, since the guards are chosen by them
+set batches [patch::counterexamples [dict keys $changed] $work_dir]
+puts "Added $batches pattern batches from counterexamples"
+
 # Guard the signals whose readers on the changed side see the new registers,
 # and select the new registers into what is left
 lassign [patch::guard_moves [dict keys $changed] changed_endpoints] moves left
@@ -136,10 +141,11 @@ dict for {key data} $register_data {
 }
 patch::plan $roots $work_dir
 
-# Map the new logic onto the spare cell types
+# Map the new logic onto the spare cell types. The guards' own inputs are no
+# outputs of the model, so that they stay free for mapping.
 set spare_logic {sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
 patch::liberty_subset [lindex $libs(slow) 0] $work_dir/spares.lib $spare_logic
-set outputs [patch::write_patch $work_dir/patch.blif $roots $guards]
+set outputs [patch::write_patch $work_dir/patch.blif [concat [dict values $remaining] [dict values $register_data]] $guards]
 lassign [patch::map_patch $work_dir/patch.blif $work_dir/spares.lib $work_dir] mapped aliases
 set counts {}
 foreach gate $mapped {

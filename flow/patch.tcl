@@ -367,18 +367,81 @@ proc patch::signatures {{seed 1}} {
       }
       dict set word_of $key [expr {$key eq "const:0" ? 0 : [random_word $odds]}]
     }
-    lappend batches $word_of
-    foreach model [list $revised $revised $base] name {revised restricted base} function {revised revised base} {
-      array unset value
-      dict for {id key} [dict get $model variables] {
-        set value($id) [expr {$name eq "restricted" && $key in $new_registers ? 0 : [dict get $word_of $key]}]
-      }
-      evaluate_$function value value
-      foreach id [array names value] {
-        dict lappend ${name}_signature $id $value($id)
+    simulate_batch $word_of
+  }
+}
+
+# Simulate one batch of pattern words, given by cut point key, in both
+# models and add it to the signatures. The gates added to the revised model
+# since it was compiled are simulated after it.
+proc patch::simulate_batch {word_of} {
+  variable revised
+  variable base
+  variable new_registers
+  variable batches
+  variable synthetic
+  variable revised_signature
+  variable restricted_signature
+  variable base_signature
+  lappend batches $word_of
+  foreach model [list $revised $revised $base] name {revised restricted base} function {revised revised base} {
+    array unset value
+    dict for {id key} [dict get $model variables] {
+      set value($id) [expr {$name eq "restricted" && $key in $new_registers ? 0 : [dict get $word_of $key]}]
+    }
+    evaluate_$function value value
+    if {$function eq "revised"} {
+      dict for {id gate} $synthetic {
+        lassign $gate gate_function inputs
+        set value($id) [$gate_function {*}[lmap input $inputs {set value($input)}]]
       }
     }
+    foreach id [array names value] {
+      dict lappend ${name}_signature $id $value($id)
+    }
   }
+}
+
+# Add a batch of patterns around a counterexample of each changed endpoint
+# that the random patterns never told apart. Each word holds the
+# counterexample with one variable in 16 flipped, so that most patterns
+# still show the difference. Returns the count of batches added.
+proc patch::counterexamples {keys work {limit 16}} {
+  variable revised
+  variable base
+  variable batches
+  set added 0
+  foreach key $keys {
+    if {$added >= $limit} {
+      break
+    }
+    set revised_id [dict get [dict get $revised endpoints] $key]
+    set base_id [dict get [dict get $base endpoints] $key]
+    if {[endpoint_words base $key] ne [endpoint_words revised $key]} {
+      continue
+    }
+    set variables [write_miter $revised $base [list [list $revised_id $base_id 0]] $work/cex.blif]
+    file delete $work/cex.txt
+    exec yosys-abc -c "read_blif $work/cex.blif; strash; sat; write_cex -n $work/cex.txt" > $work/cex.log 2>@1
+    if {![file exists $work/cex.txt]} {
+      continue
+    }
+    set file [open $work/cex.txt]
+    set values {}
+    foreach {match index value} [regexp -all -inline -line {^v([0-9]+)=([01])$} [read $file]] {
+      dict set values $index $value
+    }
+    close $file
+    set word_of {}
+    dict for {name index} $variables {
+      set fixed [expr {[lookup $values $index 0] ? $::patch::mask : 0}]
+      dict set word_of $name [expr {$name eq "const:0" ? 0 : $fixed ^ [random_word low] ^ ([random_word low] & [random_word half])}]
+    }
+    dict set word_of const:0 0
+    simulate_batch $word_of
+    incr added
+  }
+  return $added
 }
 
 # Simulate the base model, keep the signature of every net and return those
@@ -791,6 +854,26 @@ proc patch::blif_name {id prefix} {
 # base model with ABC's SAT sweeping. Each pair is {revised_id base_id
 # inverted}; an empty id reads 0. Returns one flag a pair, 1 where proved.
 proc patch::prove {revised base pairs work} {
+  write_miter $revised $base $pairs $work/miter.blif
+
+  # Sweep the miter and read which outputs became constant 0
+  exec yosys-abc -c "read_blif $work/miter.blif; strash; &get -n; &fraig -C 100000; &put; write_blif $work/swept.blif" \
+    > $work/abc.log 2>@1
+  set file [open $work/swept.blif]
+  set text [string map {"\\\n" ""} [read $file]]
+  close $file
+  set proved [lrepeat [llength $pairs] 0]
+  foreach {match output body} [regexp -all -inline -line {^\.names\s+(p[0-9]+)\n((?:[^.\n][^\n]*\n)*)} $text] {
+    if {[string trim $body] in {"" 0}} {
+      lset proved [string range $output 1 end] 1
+    }
+  }
+  return $proved
+}
+
+# Write the miter of pairs of nets of two models. Returns the index of each
+# cut point key among the miter's inputs.
+proc patch::write_miter {revised base pairs path} {
   set keys {}
   foreach model [list $revised $base] {
     foreach key [dict values [dict get $model variables]] {
@@ -799,7 +882,7 @@ proc patch::prove {revised base pairs work} {
       }
     }
   }
-  set file [open $work/miter.blif w]
+  set file [open $path w]
   puts $file ".model miter"
   puts $file ".inputs [join [lmap index [dict values $keys] {string cat v $index}] { }]"
   puts $file ".outputs [join [lmap index [lsearch -all $pairs *] {string cat p $index}] { }]"
@@ -815,20 +898,7 @@ proc patch::prove {revised base pairs work} {
   }
   puts $file ".end"
   close $file
-
-  # Sweep the miter and read which outputs became constant 0
-  exec yosys-abc -c "read_blif $work/miter.blif; strash; &get -n; &fraig -C 100000; &put; write_blif $work/swept.blif" \
-    > $work/abc.log 2>@1
-  set file [open $work/swept.blif]
-  set text [string map {"\\\n" ""} [read $file]]
-  close $file
-  set proved [lrepeat [llength $pairs] 0]
-  foreach {match output body} [regexp -all -inline -line {^\.names\s+(p[0-9]+)\n((?:[^.\n][^\n]*\n)*)} $text] {
-    if {[string trim $body] in {"" 0}} {
-      lset proved [string range $output 1 end] 1
-    }
-  }
-  return $proved
+  return $keys
 }
 
 # Find the clock nets of a block: from the clock ports through buffers and
@@ -1938,6 +2008,18 @@ namespace eval patch::f {
   proc select_and_inverse {signal register select} {
     expr {$signal & ~(~$register & $select) & $::patch::mask}
   }
+  proc select_both_or {signal register select other} {
+    expr {($signal | ($register & $select & $other)) & $::patch::mask}
+  }
+  proc select_both_or_inverse {signal register select other} {
+    expr {($signal | (~$register & $select & $other)) & $::patch::mask}
+  }
+  proc select_both_and {signal register select other} {
+    expr {$signal & ~($register & $select & $other) & $::patch::mask}
+  }
+  proc select_both_and_inverse {signal register select other} {
+    expr {$signal & ~(~$register & $select & $other) & $::patch::mask}
+  }
 }
 
 # Add a gate to the revised model with its signatures. Its id is a name of
@@ -2087,6 +2169,7 @@ proc patch::guard_moves {changed prover {trials 200}} {
   variable revised
   variable batches
   variable revised_signature
+  variable restricted_signature
   variable base_signature
   variable new_registers
   variable block
@@ -2154,8 +2237,9 @@ proc patch::guard_moves {changed prover {trials 200}} {
 
   set moves {}
   set tried 0
+  set last 0
   foreach candidate $candidates {
-    if {$tried >= $trials || ![llength $changed]} {
+    if {$tried >= $trials || $tried - $last > 60 || ![llength $changed]} {
       break
     }
     lassign $candidate fit id function inputs
@@ -2165,6 +2249,7 @@ proc patch::guard_moves {changed prover {trials 200}} {
       if {[llength $result]} {
         lassign $result changed move
         lappend moves $move
+        set last $tried
         lassign [reach $changed] readers reach
         puts "Guarded the readers of [lindex $move 0] with [lindex $move 1] at [llength [lindex $move 4]] pins,\
           [llength $changed] endpoints still differ"
@@ -2174,82 +2259,145 @@ proc patch::guard_moves {changed prover {trials 200}} {
   }
   puts "Tried $tried guarded signals of [llength $candidates] candidates"
 
-  # Select a new register into a remaining endpoint with a base net
+  # Select a new register into what is left with a base net: at the
+  # endpoint itself, or at a net of its fan-in that equals a revised net
+  # while the new registers are 0
   set register_net {}
   dict for {id key} [dict get $revised variables] {
     dict set register_net $key $id
   }
-  set endpoints [dict get $base endpoints]
-  foreach key $changed {
-    set id [dict get $endpoints $key]
-    if {![string is integer -strict $id]} {
+  set matches {}
+  dict for {id signature} $restricted_signature {
+    if {$signature ne [dict get $revised_signature $id]} {
+      dict lappend matches $signature $id
+    }
+  }
+  set inputs_of {}
+  foreach gate [dict get $base gates] {
+    dict set inputs_of [lindex $gate 0] [lindex $gate 2]
+  }
+  set ::patch::known_selects {}
+  foreach key [concat $changed $changed] {
+    set id [dict get [dict get $base endpoints] $key]
+    if {$key ni $changed || ![string is integer -strict $id]} {
       continue
     }
-    set target [endpoint_words revised $key]
-    set signal [dict get $base_signature $id]
-    set lost [lmap t $target b $signal {expr {$b & ~$t}}]
-    set gained [lmap t $target b $signal {expr {$t & ~$b}}]
-    if {[lsort -unique $lost] eq 0} {
-      set form or
-      set needed $gained
-    } elseif {[lsort -unique $gained] eq 0} {
-      set form and
-      set needed $lost
-    } else {
-      continue
-    }
-    set done 0
-    foreach register $new_registers {
-      set q [dict get $register_net $register]
-      foreach inverted {0 1} {
-        set words [expr {$inverted ? [complement [dict get $revised_signature $q]] : [dict get $revised_signature $q]}]
-        if {$done || ![subset $needed $words]} {
-          continue
-        }
-
-        # The select must cover what the endpoint needs and stay 0 where the
-        # register is set and the endpoint must not change
-        set forbidden [lmap w $words t $target b $signal {
-          expr {$form eq "or" ? ($w & ~$t) : ($w & $t)}
-        }]
-        set inst [[endpoint_pin $key] getInst]
-        lassign [centre $inst] x y
-        set selects {}
-        dict for {s words} $base_signature {
-          if {![string is integer $s] || ![subset $needed $words]} {
-            continue
-          }
-          set clear 1
-          foreach w $words f $forbidden {
-            if {$w & $f} {
-              set clear 0
-              break
-            }
-          }
-          if {$clear} {
-            set driver [driver [odb::dbNet_getNet $block $s]]
-            if {$driver ne "NULL"} {
-              lassign [centre $driver] dx dy
-              lappend selects [list [expr {abs($dx - $x) + abs($dy - $y)}] $s]
+    set trials [list [list $id [endpoint_words revised $key]]]
+    set level [list $id]
+    set seen [dict create $id 1]
+    for {set depth 1} {$depth <= 4} {incr depth} {
+      set next {}
+      foreach net $level {
+        foreach input [lookup $inputs_of $net {}] {
+          if {[string is integer -strict $input] && ![dict exists $seen $input]} {
+            dict set seen $input 1
+            lappend next $input
+            foreach match [lrange [lookup $matches [dict get $base_signature $input] {}] 0 2] {
+              lappend trials [list $input [dict get $revised_signature $match]]
             }
           }
         }
-        set function select_$form[expr {$inverted ? "_inverse" : ""}]
-        foreach entry [lrange [lsort -real -index 0 $selects] 0 9] {
-          set result [try_guard $id $function [list r$q [lindex $entry 1]] 0 $changed $reach $prover]
-          if {[llength $result]} {
-            lassign $result changed move
-            lappend moves $move
-            lassign [reach $changed] readers reach
-            puts "Selected [lindex $move 1] into $key, [llength $changed] endpoints still differ"
-            set done 1
-            break
-          }
-        }
+      }
+      set level $next
+    }
+    foreach trial $trials {
+      lassign $trial id target
+      set result [try_select $key $id $target $register_net $changed $reach $prover]
+      if {[llength $result]} {
+        lassign $result changed move
+        lappend moves $move
+        lassign [reach $changed] readers reach
+        puts "Selected [lindex $move 1] into [lindex $move 0], [llength $changed] endpoints still differ"
+        break
       }
     }
   }
   return [list $moves $changed]
+}
+
+# Try to OR a new register ANDed with a base net into a base signal (or to
+# AND in its complement) so that it reaches the target words, for the sake
+# of an endpoint. Each base net that fits the patterns is tried, nearest the
+# endpoint first, up to ten. Returns what try_guard returns.
+proc patch::try_select {key id target register_net changed reach prover} {
+  variable revised_signature
+  variable base_signature
+  variable new_registers
+  variable block
+  set signal [dict get $base_signature $id]
+  set lost [lmap t $target b $signal {expr {$b & ~$t}}]
+  set gained [lmap t $target b $signal {expr {$t & ~$b}}]
+  if {[lsort -unique $lost] eq 0} {
+    set form or
+    set needed $gained
+  } elseif {[lsort -unique $gained] eq 0} {
+    set form and
+    set needed $lost
+  } else {
+    return {}
+  }
+  lassign [centre [[endpoint_pin $key] getInst]] x y
+  foreach register $new_registers {
+    set q [dict get $register_net $register]
+    foreach inverted {0 1} {
+      set words [dict get $revised_signature $q]
+      if {$inverted} {
+        set words [complement $words]
+      }
+      if {![subset $needed $words]} {
+        continue
+      }
+
+      # The select must cover what the signal needs and stay 0 where the
+      # register is set and the signal must not change. It is one base net,
+      # or the AND of two near the endpoint.
+      set forbidden [lmap w $words t $target {expr {$form eq "or" ? ($w & ~$t) : ($w & $t)}}]
+      set covering {}
+      dict for {s select_words} $base_signature {
+        if {![string is integer $s] || ![subset $needed $select_words]} {
+          continue
+        }
+        set driver [driver [odb::dbNet_getNet $block $s]]
+        if {$driver ne "NULL"} {
+          lassign [centre $driver] dx dy
+          lappend covering [list [expr {abs($dx - $x) + abs($dy - $y)}] $s $select_words]
+        }
+      }
+      set covering [lsort -real -index 0 $covering]
+      set selects {}
+      foreach entry $covering {
+        lassign $entry distance s select_words
+        if {[disjoint $select_words $forbidden]} {
+          lappend selects [list $distance $s]
+        }
+      }
+      set pairs {}
+      set near [lrange $covering 0 149]
+      for {set first 0} {$first < [llength $near]} {incr first} {
+        lassign [lindex $near $first] distance s words_s
+        set left [lmap w $words_s f $forbidden {expr {$w & $f}}]
+        foreach entry [lrange $near [expr {$first + 1}] end] {
+          lassign $entry other t words_t
+          if {[disjoint $words_t $left]} {
+            lappend pairs [list [expr {$distance + $other}] $s $t]
+          }
+        }
+      }
+      set suffix [expr {$inverted ? "_inverse" : ""}]
+      set known [lmap entry $::patch::known_selects {list 0 {*}$entry}]
+      foreach entry [concat $known [lrange $selects 0 9] [lrange [lsort -real -index 0 $pairs] 0 9]] {
+        set function [expr {[llength $entry] == 2 ? "select_$form$suffix" : "select_both_$form$suffix"}]
+        set result [try_guard $id $function [concat [list r$q] [lrange $entry 1 end]] 0 $changed $reach $prover]
+        if {[llength $result]} {
+          if {[lrange $entry 1 end] ni $::patch::known_selects} {
+            lappend ::patch::known_selects [lrange $entry 1 end]
+          }
+          return $result
+        }
+      }
+    }
+  }
+  return {}
 }
 
 # Pattern words of an endpoint in a model
@@ -2262,6 +2410,16 @@ proc patch::endpoint_words {side key} {
     return [dict get $::patch::revised_signature [string trimleft $id r]]
   }
   return [dict get $::patch::base_signature $id]
+}
+
+# Tell whether two signatures share no set bit
+proc patch::disjoint {one other} {
+  foreach a $one b $other {
+    if {$a & $b} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Tell whether every bit of one signature is set in another
@@ -2496,7 +2654,9 @@ proc patch::blif_node {function ids output} {
   return $lines
 }
 
-# Write a Liberty file that holds only the given cells of another
+# Write a Liberty file that holds only the given cells of another, each
+# with an area of 1, so that mapping counts cells: every spare costs the same
+# whatever its size.
 proc patch::liberty_subset {source path cells} {
   set file [open $source]
   set lines [split [read $file] "\n"]
@@ -2507,7 +2667,9 @@ proc patch::liberty_subset {source path cells} {
   foreach start [lrange $starts 0 end-1] end [lrange $starts 1 end] {
     regexp {cell\s*\(\s*"?([^")\s]+)} [lindex $lines $start] match name
     if {$name in $cells} {
-      lappend text {*}[lrange $lines $start $end-1]
+      foreach line [lrange $lines $start $end-1] {
+        lappend text [regsub {^(\s*area\s*:\s*)[0-9.eE+-]+} $line {\11}]
+      }
     }
   }
   lappend text "\}"
