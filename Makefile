@@ -279,8 +279,8 @@ $(ECO_BUILD)/design.json: $(ECO_STAMPS)/source.sha
 	git -C $(ECO_SOURCE) apply --verbose $(abspath $(ECO_PATCH))
 	python3 scripts/copy_design.py $(ECO_SOURCE) $@
 	@[ -f $(ECO_BUILD)/frozen_except.toml ] || printf '%s\n' \
-	  '# No ECO database yet. flow/eco_hold.tcl replaces this with the list of its changes,' \
-	  '# and until then no base cell may change.' '' '[frozen]' 'except = []' > $(ECO_BUILD)/frozen_except.toml
+	  '# No ECO database yet. The metal-only ECO changes no base cell, so its list is' \
+	  '# empty as well.' '' '[frozen]' 'except = []' > $(ECO_BUILD)/frozen_except.toml
 
 eco-bench: eco-source
 	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_bench
@@ -417,11 +417,11 @@ $(ECO_STAMPS)/synth.sha: $(ECO_BUILD)/design.json FORCE
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth.sha
 	$(call run,BUILD_DIR=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl $(YOSYS) -c flow/synth.tcl,eco_synth)
 
-# Functional patch, placement, routing and repair on the base's final
-# database
+# Functional patch on the spare cells of the base's final database, wired
+# and routed in metal alone
 $(ECO_STAMPS)/patch.sha: $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb FORCE
 	$(call stamp,flow/eco_hold.tcl flow/patch.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc \
-	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb)
+	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE)/reports/spares.rpt)
 
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/patch.sha
 	$(call run,BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) $(OPENROAD) -no_splash -exit flow/eco_hold.tcl,eco_hold)

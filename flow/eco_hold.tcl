@@ -154,7 +154,8 @@ foreach gate $mapped {
 puts "Mapped [llength $outputs] patch outputs onto [llength $mapped] cells: $counts"
 
 # Read the spare groups and the free spares. A spare is free while its data
-# inputs hang on a tie cell and its output drives no functional pin.
+# inputs hang on a tie cell and its output drives no functional pin. A spare
+# flop's output may reach its chain through hold buffers.
 set group_kind {}
 set file [open $base_dir/reports/spares.rpt]
 foreach line [split [read $file] "\n"] {
@@ -178,12 +179,24 @@ proc spare_is_free {inst} {
       if {$pin ni {CLK RESET_B SCD SCE} && ![is_tie $net]} {
         return 0
       }
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
-          return 0
-        }
-      }
+    } elseif {[$iterm isOutputSignal] && ![feeds_scan_only $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc feeds_scan_only {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]]
+        || ![feeds_scan_only [[$inst findITerm X] getNet]]} {
+      return 0
     }
   }
   return 1
@@ -224,6 +237,15 @@ foreach gate $mapped {
     }
   }
 }
+# Coordinate-wise median of points. A flop's cone may reach a far register
+# (the CTRL field for a counter), and the median keeps such a pin from
+# pulling the flop away from the unit it serves.
+proc median {points} {
+  set middle [expr {([llength $points] - 1) / 2}]
+  return [list [lindex [lsort -real [lmap point $points {lindex $point 0}]] $middle] \
+    [lindex [lsort -real [lmap point $points {lindex $point 1}]] $middle]]
+}
+
 proc resolve_alias {name} {
   while {[dict exists $::aliases $name]} {
     set name [dict get $::aliases $name]
@@ -292,18 +314,57 @@ proc name_points {name x y} {
   return {}
 }
 set patch_memo $patch::memo
+
+# Driver places of the base nets behind a patch name
+proc name_sources {name} {
+  global patch_memo block
+  set ids {}
+  if {[regexp {^b([0-9]+)$} $name match id]} {
+    set ids [list $id]
+  } elseif {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
+    lassign [dict get $patch_memo $n] type value
+    if {$type in {class inverse}} {
+      set ids $value
+    }
+  }
+  set points {}
+  foreach id [lrange $ids 0 0] {
+    set driver [patch::driver [odb::dbNet_getNet $block $id]]
+    if {$driver ne "NULL"} {
+      lappend points [patch::centre $driver]
+    }
+  }
+  return $points
+}
 set patch::added {}
 
-# Assign the new registers to spare flops nearest the base pins of their
-# data cone and of what their outputs drive
+# Assign the new registers to spare flops near the base pins that their
+# outputs reach through the patch, since those paths are short and end in
+# base logic with little slack. A register whose output reaches no base pin
+# goes near the drivers of its data cone.
 set register_flops {}
 set flop_of_name {}
 dict for {key data} $register_data {
   set flop [$revised_block findInst [dict get $patch::revised registers $key]]
   set q [[[$flop findITerm Q] getNet] getId]
   set points {}
-  set pending [list n$data]
+  set pending [list n$q]
   set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach reader [patch::lookup $read_by $name {}] {
+      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
+      lappend pending [dict get $pins $output_pin]
+    }
+    foreach entry [patch::lookup $output_loads $name {}] {
+      lappend points [patch::centre [lindex $entry 0]]
+    }
+  }
+  set pending [expr {[llength $points] ? {} : [list n$data]}]
   while {[llength $pending]} {
     set pending [lassign $pending name]
     set name [resolve_alias $name]
@@ -319,22 +380,10 @@ dict for {key data} $register_data {
         }
       }
     } else {
-      lappend points {*}[name_points $name 0 0]
+      lappend points {*}[name_sources $name]
     }
   }
-  set pending [list n$q]
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    foreach reader [patch::lookup $read_by $name {}] {
-      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
-      lappend pending [dict get $pins $output_pin]
-    }
-    foreach entry [patch::lookup $output_loads $name {}] {
-      lappend points [patch::centre [lindex $entry 0]]
-    }
-  }
-  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / max(1, [llength $points])}]
-  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / max(1, [llength $points])}]
+  lassign [median $points] x y
   set spare [take_spare sg13g2_sdfrbpq_1 $x $y]
   dict set register_flops $key $spare
   dict set flop_of_name n$q $spare
@@ -524,20 +573,23 @@ report_slack "After the patch"
 proc net_slacks {net} {
   set result {}
   foreach path {max min} {
-    set worst ""
-    foreach mode {func shift} {
-      set ends [expr {$mode eq "func" ? [find_timing_paths -through $net -path_delay $path] \
-        : [with_shift_mode {find_timing_paths -through $net -path_delay $path}]}]
-      foreach end $ends {
-        set slack [get_property $end slack]
-        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-          set worst $slack
-        }
-      }
-    }
-    lappend result $worst
+    set slacks [concat [path_slacks $net $path] [with_shift_mode {path_slacks $net $path}]]
+    lappend result [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]
   }
   return $result
+}
+
+# Read the slacks while the mode holds, since a change of case analysis frees
+# the paths that find_timing_paths returned
+proc path_slacks {net path} {
+  set slacks {}
+  foreach end [find_timing_paths -through $net -path_delay $path] {
+    set slack [get_property $end slack]
+    if {[string is double -strict $slack]} {
+      lappend slacks $slack
+    }
+  }
+  return $slacks
 }
 
 # Nets of the patch: spare outputs and the nets they read or drive
