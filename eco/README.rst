@@ -73,52 +73,88 @@ the next ``make eco-source`` replaces the copy:
 
    git -C build/rdc_hold/src diff > eco/defect_hold.patch
 
-Frozen placement list
----------------------
+Making the revision in metal
+----------------------------
 
-Sign-off compares the revision's database with the base's (``[frozen]`` in
-``signoff/rdc_eco.toml``). The pins, the outline, the clock tree and the place
-of every base cell must be unchanged, except for the cells that the except
-list of that table names. The list is given cell by cell, because a wildcard
-such as ``cell_*`` would hide a moved gate from the ``placement`` item and
-leave only the ``cells_moved_pct`` goal to notice it. It holds three groups:
+The revision is made on the routed base with Metal1 to Metal5 and their vias
+alone. Every base cell keeps its master, name and place, fill included, and
+only connections and signal wiring change. The logic comes from spare cells
+that the base flow places before global placement, in groups listed in the
+base's ``reports/spares.rpt``. A unit group stands beside the input stage of
+each channel, the register file, and each channel's table manager and level
+update, and a grid group stands every 200 um over the core. Every spare input
+is tied to a ``tielo`` cell of its group, and every spare output is open. A
+spare flop is a working scan flop on the free ``clk``, with the synchronized
+core reset and a place on a chain.
+
+Run ``make eco-hold`` from the root. ``flow/eco_hold.tcl`` then works in these
+steps:
+
+1. Both netlists are simulated on the same register values, and ABC proves
+   which endpoints changed. For each changed endpoint that the random
+   patterns never tell apart, a SAT counterexample seeds a batch of patterns
+   of its own.
+2. Each changed signal is guarded at its readers on the changed side, pin by
+   pin, and its other readers keep the base net. The table manager's two
+   readers of ``s1_defect`` take ``s1_defect`` ORed with ``hold_count != 0``,
+   and the branch metric unit's readers keep ``s1_defect``. The data of
+   ``rsp_data[8..11]`` take ``ctrl_hold`` ANDed with the base's select of a
+   ``CTRL`` read. A guard is kept only when no unchanged endpoint changes and
+   the proof finds fewer changed endpoints.
+3. The new registers' data are planned from the revised netlist, with every
+   reuse of a base net proved. A register behind a clock gate gets a hold
+   select (``D = enable ? next : Q``) on the gate's enable, because its spare
+   flop runs on the free clock. ``hold_count`` needs one. ``ctrl_hold`` does
+   not, because its own write enable already holds it while the register
+   file's gate is shut, which the stage proves.
+4. ABC maps the guards and the planned logic onto the spare gate types
+   (``nand2_1``, ``nor2_1``, ``inv_2``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``,
+   ``mux2_1``), counting cells rather than area. The guards are mapped apart
+   from the registers' data, so that a guard keeps its own copy of the zero
+   test of ``hold_count`` and can sit by the table manager.
+5. Each new register takes the free spare flop nearest the base pins that its
+   output reaches, and each gate the free spare of its type nearest the
+   pins it connects. A spare of a unit group is taken before a nearer grid
+   spare when it lies at most 30 um further.
+6. The patched base is simulated and proved against the revised netlist at
+   every endpoint, the new registers' data and resets included.
+7. The spare inputs leave their ties, and every net that gained or lost a
+   pin is routed again between ``global_route -start_incremental`` and
+   ``-end_incremental``, with detailed routing on Metal2 to Metal5. A patch
+   net that misses hold takes a spare ``dlygate4sd3_1`` in front of the
+   failing pin.
+
+A base gate that the patch leaves without loads stays where it is with its
+output open. No antenna diode can be added, so antenna and routing
+violations are only counted in ``reports/final_checks.rpt``. The stage stops
+when a master has no free spare left, which means that the spare mix of the
+base must grow.
+
+The stage writes these reports beside its database:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - item that sees the change
-     - release 1.0
-   * - base gates that the patch removes
-     - ``placement``
-     - 37
-   * - base gates that the repair resizes and legalization then moves
-     - ``placement``
-     - 27
-   * - new flops on spare sinks of the clock leaves
-     - ``clock_tree``
-     - 12
+   * - file
+     - contents
+   * - ``reports/eco_patch.rpt``
+     - guarded signals, spares used by group and type, new registers and
+       their flops, wire length and setup and hold slack of every patch net
+   * - ``reports/chains.rpt``
+     - the scan chains, for the shift check of ``make eco-check``
+   * - ``reports/route_timing.rpt``
+     - the worst setup paths at the slow corner and hold paths at the fast
+       corner
+   * - ``reports/final_checks.rpt``
+     - changed base cells, antenna nets, routing violations and open nets
 
-Cells that the repair resizes where they stand are not listed. A new size
-changes no place, and sign-off fails an except entry that matches no change
-(the ``listed`` item). For the same reason the list leaves out fillers and
-antenna diodes, which sign-off does not compare.
+Frozen check
+------------
 
-The names depend on the base, and only the ECO knows which gates the repair
-resizes, so the list can't be written before the ECO runs. At its end,
-``flow/eco_hold.tcl`` writes it to ``frozen_except.toml`` beside the ECO's
-final database, and ``signoff/rdc_eco.toml`` includes that file from the ECO
-build (``$eco/frozen_except.toml``). The list thus always belongs to the
-database under sign-off. ``make eco-source`` writes a list with no entries
-until the ECO has run, so that a sign-off of the bench alone can read its
-configuration. An empty list lets no base cell change, so it can only make
-the frozen checks fail.
-
-A wrong list never passes. A stale entry fails ``listed``, and a change that
-no entry names fails ``placement`` or ``clock_tree``. On the release-1.0
-databases, a gate moved by 2.88 um in a copy of the revision failed
-``placement`` with the list, and passed with the former wildcards. In run
-r22 the ECO listed 37 removed gates, 34 moved gates and 12 new flops, and
-the frozen check passed with them. In run r27 (release 1.1) it listed 36
-removed gates, 18 moved gates and 12 new flops, and the frozen check passed
-again (unchanged_LINE).
+Sign-off compares the revision's database with the base's (``[frozen]`` in
+``signoff/rdc_eco.toml``). Ports, pins, pin order, the outline, the placement,
+the clock tree and the base layers must be unchanged, and only the wires and
+vias of Metal1 to Metal5 and Via1 to Via4 may differ. The ``cells_added`` goal
+is 0. ``flow/eco_hold.tcl`` writes ``frozen_except.toml`` with an empty except
+list beside its database, and ``make eco-source`` writes the same list until
+the ECO has run, so that the configuration can always be read.

@@ -31,7 +31,7 @@ read_constraints func
 source flow/routed.tcl
 source flow/patch.tcl
 
-# Record the base's cells and wires for the checks at the end
+# Record the base cells
 set base_places {}
 foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -65,7 +65,7 @@ patch::compile $patch::base base
 patch::signatures
 puts "Simulated [llength [dict get $patch::revised gates]] revised and [llength [dict get $patch::base gates]] base gates"
 
-# Give the new registers behind a clock gate a hold select
+# Add hold selects
 set register_data [patch::hold_selects $work_dir]
 
 # List the endpoints that both netlists share. The scan outputs are tied
@@ -86,8 +86,7 @@ dict for {key id} [dict get $patch::revised endpoints] {
   lappend keys $key
 }
 
-# Prove endpoints of a base model against the revised one and return those
-# not proved, with their revised nets
+# Return the unproved endpoints with their revised nets
 proc changed_endpoints {keys model} {
   set revised_endpoints [dict get $::patch::revised endpoints]
   set base_endpoints [dict get $model endpoints]
@@ -103,13 +102,11 @@ proc changed_endpoints {keys model} {
 set changed [changed_endpoints $keys $patch::base]
 puts "[dict size $changed] of [llength $keys] endpoints changed"
 
-# Add patterns that tell apart the changed endpoints that the random ones
-# missed, since the guards are chosen by them
+# Add counterexample patterns
 set batches [patch::counterexamples [dict keys $changed] $work_dir]
 puts "Added $batches pattern batches from counterexamples"
 
-# Guard the signals whose readers on the changed side see the new registers,
-# and select the new registers into what is left
+# Find guards and selects
 lassign [patch::guard_moves [dict keys $changed] changed_endpoints] moves left
 set remaining {}
 foreach key $left {
@@ -117,14 +114,13 @@ foreach key $left {
 }
 puts "[llength $moves] signals guarded, [dict size $remaining] endpoints left to patch"
 
-# Plan the patch: the guarded signals, the remaining endpoints and the new
-# registers' inputs
+# Plan the new logic
 set patch::index [patch::index $block $patch::base_signature [patch::clock_nets $block {clk ring_clk}]]
 set roots [dict values $remaining]
 set guards {}
 foreach move $moves {
-  lassign $move name description function output pin_names pins id inputs
-  set names [list b$id]
+  lassign $move name description function output pin_names pins id inputs source
+  set names [list b$source]
   foreach input $inputs {
     if {[string index $input 0] eq "r"} {
       lappend roots [string range $input 1 end]
@@ -141,21 +137,28 @@ dict for {key data} $register_data {
 }
 patch::plan $roots $work_dir
 
-# Map the new logic onto the spare cell types. The guards' own inputs are no
-# outputs of the model, so that they stay free for mapping.
+# Map onto the spare types. The guards feed base paths with little slack, so
+# they are mapped for delay and apart from the registers' data. Logic that
+# both share (a count's zero test) is then copied, and each copy can sit by
+# its own loads. A guard reads the signal from the net that its readers were
+# on, a buffered copy of the register's output.
 set spare_logic {sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
 patch::liberty_subset [lindex $libs(slow) 0] $work_dir/spares.lib $spare_logic
-set outputs [patch::write_patch $work_dir/patch.blif [concat [dict values $remaining] [dict values $register_data]] $guards]
-lassign [patch::map_patch $work_dir/patch.blif $work_dir/spares.lib $work_dir] mapped aliases
+set outputs [concat \
+  [patch::write_patch $work_dir/guards.blif {} $guards] \
+  [patch::write_patch $work_dir/data.blif [concat [dict values $remaining] [dict values $register_data]] {}]]
+lassign [patch::map_patch $work_dir/guards.blif $work_dir/spares.lib $work_dir guard_ delay] mapped aliases
+lassign [patch::map_patch $work_dir/data.blif $work_dir/spares.lib $work_dir data_ area] data_mapped data_aliases
+lappend mapped {*}$data_mapped
+set aliases [dict merge $aliases $data_aliases]
 set counts {}
 foreach gate $mapped {
   dict incr counts [lindex $gate 0]
 }
 puts "Mapped [llength $outputs] patch outputs onto [llength $mapped] cells: $counts"
 
-# Read the spare groups and the free spares. A spare is free while its data
-# inputs hang on a tie cell and its output drives no functional pin. A spare
-# flop's output may reach its chain through hold buffers.
+# Find the free spares. A spare flop's output may reach its chain through
+# hold buffers and still count as free.
 set group_kind {}
 set file [open $base_dir/reports/spares.rpt]
 foreach line [split [read $file] "\n"] {
@@ -221,7 +224,7 @@ if {!$spare_count} {
 }
 puts "[llength [concat {*}[dict values $spares]]] of $spare_count spare cells are free in [dict size $group_kind] groups"
 
-# Index the mapped cells by the names of the patch model
+# Index the mapped cells
 set cells {}
 set driven_by {}
 set read_by {}
@@ -253,8 +256,7 @@ proc resolve_alias {name} {
   return $name
 }
 
-# List the base pins that each patch output drives: guarded readers,
-# remaining endpoints and the new registers' data
+# List the base loads of each output
 set output_loads {}
 foreach move $moves {
   foreach entry [lindex $move 5] {
@@ -266,8 +268,7 @@ dict for {key n} $remaining {
   dict lappend output_loads n$n [list [$iterm getInst] [[$iterm getMTerm] getName]]
 }
 
-# Pick a spare of a master nearest to a point, from a unit group where one
-# lies not much further than the nearest spare of all
+# Take the nearest spare, preferring unit groups
 proc take_spare {master x y} {
   global spares group_kind dbu
   if {![dict exists $spares $master] || ![llength [dict get $spares $master]]} {
@@ -281,7 +282,7 @@ proc take_spare {master x y} {
   }
   set ranked [lsort -real -index 0 $ranked]
   set choice [lindex $ranked 0]
-  set reach [expr {1.5 * [lindex $choice 0] + 20 * $dbu}]
+  set reach [expr {[lindex $choice 0] + 30 * $dbu}]
   foreach entry $ranked {
     if {[lindex $entry 0] > $reach} {
       break
@@ -296,8 +297,7 @@ proc take_spare {master x y} {
   return $inst
 }
 
-# Points that a patch name is fixed to: a base net's nearest pin, the base
-# pins that an output drives, or an assigned cell
+# Nearest pin of a base net
 proc name_points {name x y} {
   global patch_memo block
   if {[regexp {^b([0-9]+)$} $name match id]} {
@@ -315,7 +315,7 @@ proc name_points {name x y} {
 }
 set patch_memo $patch::memo
 
-# Driver places of the base nets behind a patch name
+# Driver place of a base net
 proc name_sources {name} {
   global patch_memo block
   set ids {}
@@ -390,8 +390,7 @@ dict for {key data} $register_data {
   dict set patch::register_alias [$spare getName] $key
 }
 
-# Place the mapped cells by repeated averaging over what they connect to,
-# then take for each the nearest free spare of its master, one at a time
+# Assign the gates to spares
 set position {}
 set assigned {}
 proc cell_points {index} {
@@ -454,8 +453,7 @@ for {set index 0} {$index < [llength $cells]} {incr index} {
   settle 3
 }
 
-# Wire the patch in the base. Spare inputs leave their tie, and every net
-# that gains or loses a pin is routed again.
+# Wire the patch
 set touched {}
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -532,8 +530,7 @@ dict for {key spare} $register_flops {
 puts "Wired [dict size $assigned] spare cells and [dict size $register_flops] spare flops\
   ($reset_rewired resets moved), [dict size $touched] nets touched"
 
-# Simulate the patched base against the revised netlist, then prove every
-# endpoint, the new registers' data and resets included
+# Simulate and prove the patched base
 set patch::base [patch::model $block]
 set register_keys {}
 dict for {key spare} $register_flops {
@@ -549,8 +546,8 @@ if {[dict size $unproved]} {
 }
 puts "Proved the patched base: all [expr {[llength $keys] + [llength $register_keys]}] endpoints equal the revised netlist"
 
-# Route the touched nets again on Metal2 to Metal5. Fill stays, and no
-# antenna diode may be added, so the counts are only reported.
+# Route the touched nets. No antenna diode may be added, so antenna
+# violations are only counted.
 proc reroute_touched {} {
   global block touched drc_report
   foreach name [dict keys $touched] {
@@ -569,30 +566,65 @@ write_db $build_dir/7_1_patch.odb
 extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
 report_slack "After the patch"
 
-# Worst setup and hold slack of the paths through a net, in both modes
-proc net_slacks {net} {
+# Get the worst slacks through each net, setup and hold in both modes. Each
+# mode is set once, since a change of case analysis times the whole design
+# again and frees the paths that find_timing_paths returned.
+proc net_slacks {names} {
+  set worst {}
+  foreach mode {func shift} {
+    set script {
+      foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+          continue
+        }
+        foreach path {max min} {
+          foreach end [find_timing_paths -through $net -path_delay $path] {
+            set slack [get_property $end slack]
+            set key $name,$path
+            if {[string is double -strict $slack] && (![dict exists $worst $key] || $slack < [dict get $worst $key])} {
+              dict set worst $key $slack
+            }
+          }
+        }
+      }
+    }
+    if {$mode eq "func"} {
+      eval $script
+    } else {
+      with_shift_mode $script
+    }
+  }
   set result {}
-  foreach path {max min} {
-    set slacks [concat [path_slacks $net $path] [with_shift_mode {path_slacks $net $path}]]
-    lappend result [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]
+  foreach name $names {
+    dict set result $name [list [patch::lookup $worst $name,max ""] [patch::lookup $worst $name,min ""]]
   }
   return $result
 }
 
-# Read the slacks while the mode holds, since a change of case analysis frees
-# the paths that find_timing_paths returned
-proc path_slacks {net path} {
-  set slacks {}
-  foreach end [find_timing_paths -through $net -path_delay $path] {
-    set slack [get_property $end slack]
-    if {[string is double -strict $slack]} {
-      lappend slacks $slack
+# Get the worst hold slack of pins in both modes
+proc pin_hold_slacks {iterms} {
+  set worst {}
+  foreach mode {func shift} {
+    set script {
+      foreach iterm $iterms {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slack [expr {$pin eq "" ? "" : [get_property $pin slack_min]}]
+        if {[string is double -strict $slack] && (![dict exists $worst $iterm] || $slack < [dict get $worst $iterm])} {
+          dict set worst $iterm $slack
+        }
+      }
+    }
+    if {$mode eq "func"} {
+      eval $script
+    } else {
+      with_shift_mode $script
     }
   }
-  return $slacks
+  return $worst
 }
 
-# Nets of the patch: spare outputs and the nets they read or drive
+# List the patch nets
 proc patch_nets {} {
   global assigned register_flops
   set names {}
@@ -608,46 +640,37 @@ proc patch_nets {} {
   return [lsort [dict keys $names]]
 }
 
-# Mend hold on the patch's paths with spare delay cells, one in front of
-# each failing load pin of a patch net, nearest to that pin
+# Mend hold with spare delay cells
 set delay_cells {}
 set hold_failures {}
-foreach name [patch_nets] {
-  set net [get_nets -quiet $name]
-  if {$net eq ""} {
-    continue
-  }
-  lassign [net_slacks $net] setup hold
+dict for {name slacks} [net_slacks [patch_nets]] {
+  set hold [lindex $slacks 1]
   if {$hold ne "" && $hold < 0} {
     lappend hold_failures $name
   }
 }
 if {[llength $hold_failures]} {
-  global_route -start_incremental
+  set loads {}
   foreach name $hold_failures {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
-      set slacks [lmap value [list [get_property $pin slack_min] [with_shift_mode {get_property $pin slack_min}]] {
-        expr {[string is double -strict $value] ? $value : [continue]}
-      }]
-      if {![llength $slacks] || [tcl::mathfunc::min {*}$slacks] >= 0} {
-        continue
-      }
-      lassign [patch::centre [$iterm getInst]] x y
-      set delay [take_spare sg13g2_dlygate4sd3_1 $x $y]
-      set output [odb::dbNet_create $block eco_hold_delay_[llength $delay_cells]]
-      move_pin [$delay findITerm A] $net
-      move_pin [$delay findITerm X] $output
-      move_pin $iterm $output
-      lappend delay_cells $delay
     }
+  }
+  global_route -start_incremental
+  dict for {iterm slack} [pin_hold_slacks $loads] {
+    if {$slack >= 0} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [patch::centre [$iterm getInst]] x y
+    set delay [take_spare sg13g2_dlygate4sd3_1 $x $y]
+    set output [odb::dbNet_create $block eco_hold_delay_[llength $delay_cells]]
+    move_pin [$delay findITerm A] $net
+    move_pin [$delay findITerm X] $output
+    move_pin $iterm $output
+    lappend delay_cells $delay
   }
   reroute_touched
   write_db $build_dir/7_2_hold.odb
@@ -667,7 +690,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts [format "Timing is not met after the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 }
 
-# Check that every base cell kept its master, name and place
+# Check the base cells
 set cell_changes {}
 set now {}
 foreach inst [$block getInsts] {
@@ -712,7 +735,7 @@ if {[llength $open_nets]} {
 }
 puts "ECO finished with $antenna_nets antenna nets and $markers routing violations"
 
-# List the chains, with the spare flops where they stand
+# List the chains
 set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
 puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
 
@@ -758,13 +781,13 @@ dict for {key spare} $register_flops {
 }
 set longest {0 none}
 puts $file "\nPatch nets: wire (um), worst setup and hold slack (ns) of both modes"
-foreach name [patch_nets] {
+dict for {name slacks} [net_slacks [patch_nets]] {
   set net [$block findNet $name]
   set length [wire_length $net]
   if {$length > [lindex $longest 0]} {
     set longest [list $length $name]
   }
-  lassign [net_slacks [get_nets -quiet $name]] setup hold
+  lassign $slacks setup hold
   puts $file [format "  %-50s %8.1f %8s %8s" $name $length \
     [expr {$setup eq "" ? "-" : [format %.3f $setup]}] [expr {$hold eq "" ? "-" : [format %.3f $hold]}]]
 }
@@ -774,16 +797,14 @@ puts $file [format "Design: setup %.3f ns, hold %.3f ns, %d antenna nets, %d rou
 close $file
 puts "Used [llength [concat {*}[dict values $used]]] spare cells, see $report"
 
-# Save the database and extract it in a session of its own, as the base's
-# final database is
+# Save and extract
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 save_image -width 1600 $build_dir/reports/final.png
 extract_saved $build_dir/final.odb $build_dir/final
 
-# The patch changes wiring alone, so sign-off's frozen check needs no
-# exception
+# Write the empty frozen list
 set file [open $build_dir/frozen_except.toml w]
 puts $file "# Written by flow/eco_hold.tcl: a metal-only patch leaves every base cell as it was\n"
 puts $file "\[frozen\]\nexcept = \[\]"

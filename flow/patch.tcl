@@ -2569,8 +2569,9 @@ proc patch::try_guard {id function inputs mixed changed reach prover} {
     }
   }]
   set pin_names [lmap entry $pins {string cat [[lindex $entry 0] getName] / [lindex $entry 1]}]
+  set source [[[[lindex $pins 0 0] findITerm [lindex $pins 0 1]] getNet] getId]
   return [list $left [list [$net getName] "$function of [join $names { and }]" $function $output $pin_names $pins \
-    $id $inputs]]
+    $id $inputs $source]]
 }
 
 # Write the planned logic as one BLIF model from base nets and new register
@@ -2678,24 +2679,26 @@ proc patch::liberty_subset {source path cells} {
   close $file
 }
 
-# Map the patch model onto the given cells with ABC and read the result.
-# Several scripts are run and the one with the fewest cells is kept. Returns
-# a list of {master {pin name ...}}, with the names of the BLIF model, and a
-# dictionary of outputs that equal another name.
-proc patch::map_patch {blif liberty work} {
+# Map the patch model onto the given cells with ABC and read the result,
+# for delay or for area. Several scripts are run and the one with the fewest
+# cells is kept. Returns
+# a list of {master {pin name ...}}, with the names of the BLIF model and the
+# prefix before ABC's own, and a dictionary of outputs that equal another
+# name.
+proc patch::map_patch {blif liberty work prefix goal} {
   set resyn "balance; rewrite; refactor; balance; rewrite; rewrite -z; balance; refactor -z; rewrite -z; balance"
+  set map [expr {$goal eq "area" ? "map -a" : "map"}]
   set scripts [list \
-    "strash; dch -f; map -a; topo" \
-    "strash; $resyn; dch -f; map -a; topo" \
-    "strash; dc2; dch -f; map -a; topo" \
-    "strash; $resyn; $resyn; dch -f; map -a; topo" \
-    "strash; $resyn; dch -f; amap; topo"]
+    "strash; dch -f; $map; topo" \
+    "strash; $resyn; dch -f; $map; topo" \
+    "strash; dc2; dch -f; $map; topo" \
+    "strash; $resyn; $resyn; dch -f; $map; topo"]
   set best {}
   set index 0
   foreach script $scripts {
-    set out $work/mapped$index.blif
-    exec yosys-abc -c "read_lib -w $liberty; read_blif $blif; $script; write_blif $out" > $work/map$index.log 2>@1
-    set result [read_mapped $out]
+    set out $work/${prefix}mapped$index.blif
+    exec yosys-abc -c "read_lib -w $liberty; read_blif $blif; $script; write_blif $out" > $work/${prefix}map$index.log 2>@1
+    set result [read_mapped $out $prefix]
     if {![llength $best] || [llength [lindex $result 0]] < [llength [lindex $best 0]]} {
       set best $result
     }
@@ -2704,13 +2707,38 @@ proc patch::map_patch {blif liberty work} {
   return $best
 }
 
-proc patch::read_mapped {path} {
+proc patch::read_mapped {path prefix} {
   set file [open $path]
   set text [string map {"\\\n" ""} [read $file]]
   close $file
   set gates {}
   set aliases {}
-  set lines [split $text "\n"]
+  set ports {}
+  foreach {match names} [regexp -all -inline -line {^\.(?:inputs|outputs)\s+(.*)$} $text] {
+    foreach name $names {
+      dict set ports $name 1
+    }
+  }
+  set renamed {}
+  foreach word [regexp -all -inline {\S+} $text] {
+    regexp {^[^=]+=(.*)$} $word match word
+    if {![dict exists $ports $word] && [regexp {^new_|^n[0-9]+$} $word]} {
+      dict set renamed $word $prefix$word
+    }
+  }
+  set lines [lmap line [split $text "\n"] {
+    if {[regexp {^\.(gate|names)\s} $line]} {
+      join [lmap word [split $line " "] {
+        if {[regexp {^([^=]+=)(.*)$} $word match pin name]} {
+          string cat $pin [lookup $renamed $name $name]
+        } else {
+          lookup $renamed $word $word
+        }
+      }] " "
+    } else {
+      set line
+    }
+  }]
   for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [string trim [lindex $lines $index]]
     if {[regexp {^\.gate\s+(\S+)\s+(.*)$} $line match master pins]} {
