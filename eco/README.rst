@@ -109,9 +109,11 @@ steps:
    file's gate is shut, which the stage proves.
 4. ABC maps the guards and the planned logic onto the spare gate types
    (``nand2_1``, ``nor2_1``, ``inv_2``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``,
-   ``mux2_1``), counting cells rather than area. The guards are mapped apart
-   from the registers' data, so that a guard keeps its own copy of the zero
-   test of ``hold_count`` and can sit by the table manager.
+   ``mux2_1``), counting cells rather than area. The guards lie on base
+   paths with little slack, so they are mapped for delay and apart from the
+   registers' data. A guard then keeps its own copy of the zero test of
+   ``hold_count`` and can sit by the table manager, and it reads
+   ``s1_defect`` from the buffered net that its readers were on.
 5. Each new register takes the free spare flop nearest the base pins that its
    output reaches, and each gate the free spare of its type nearest the
    pins it connects. A spare of a unit group is taken before a nearer grid

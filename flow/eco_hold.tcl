@@ -149,6 +149,7 @@ set outputs [concat \
   [patch::write_patch $work_dir/data.blif [concat [dict values $remaining] [dict values $register_data]] {}]]
 lassign [patch::map_patch $work_dir/guards.blif $work_dir/spares.lib $work_dir guard_ delay] mapped aliases
 lassign [patch::map_patch $work_dir/data.blif $work_dir/spares.lib $work_dir data_ area] data_mapped data_aliases
+set guard_cells [llength $mapped]
 lappend mapped {*}$data_mapped
 set aliases [dict merge $aliases $data_aliases]
 set counts {}
@@ -443,8 +444,33 @@ proc settle {passes} {
     }
   }
 }
+# Put each guard's cells by the base pins that it drives, so that the whole
+# guard sits in the group nearest its readers and its wires stay short
+for {set index 0} {$index < $guard_cells} {incr index} {
+  set points {}
+  set pending [list [dict get [lindex $cells $index 1] [lindex $cells $index 2]]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach entry [patch::lookup $output_loads $name {}] {
+      lappend points [patch::centre [lindex $entry 0]]
+    }
+    foreach reader [patch::lookup $read_by $name {}] {
+      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
+      lappend pending [dict get $pins $output_pin]
+    }
+  }
+  lassign [median $points] x y
+  set spare [take_spare [lindex $cells $index 0] $x $y]
+  dict set assigned $index $spare
+  dict set position $index [patch::centre $spare]
+}
 settle 30
-for {set index 0} {$index < [llength $cells]} {incr index} {
+for {set index $guard_cells} {$index < [llength $cells]} {incr index} {
   lassign [lindex $cells $index] master
   lassign [dict get $position $index] x y
   set spare [take_spare $master $x $y]
@@ -740,12 +766,21 @@ set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
 puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
 
 # Report the patch
+# Half perimeter of a net's pins, since OpenROAD's Tcl gives no routed length
 proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [patch::centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
     return 0.0
   }
-  return [expr {[$wire getLength] / double([[ord::get_db_block] getDefUnits])}]
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDefUnits])}]
 }
 set report $build_dir/reports/eco_patch.rpt
 set file [open $report w]
@@ -780,7 +815,7 @@ dict for {key spare} $register_flops {
   puts $file "  [string range $key 4 end] on [$spare getName], [expr {[string is integer [dict get $register_data $key]] ? {own enable} : {hold select}}]"
 }
 set longest {0 none}
-puts $file "\nPatch nets: wire (um), worst setup and hold slack (ns) of both modes"
+puts $file "\nPatch nets: half perimeter of the pins (um), worst setup and hold slack (ns) of both modes"
 dict for {name slacks} [net_slacks [patch_nets]] {
   set net [$block findNet $name]
   set length [wire_length $net]
@@ -791,7 +826,7 @@ dict for {name slacks} [net_slacks [patch_nets]] {
   puts $file [format "  %-50s %8.1f %8s %8s" $name $length \
     [expr {$setup eq "" ? "-" : [format %.3f $setup]}] [expr {$hold eq "" ? "-" : [format %.3f $hold]}]]
 }
-puts $file [format "\nLongest patch net: %s, %.1f um" [lindex $longest 1] [lindex $longest 0]]
+puts $file [format "\nLongest patch net: %s, %.1f um between its pins" [lindex $longest 1] [lindex $longest 0]]
 puts $file [format "Design: setup %.3f ns, hold %.3f ns, %d antenna nets, %d routing violations" \
   $setup_slack $hold_slack $antenna_nets $markers]
 close $file
