@@ -132,6 +132,27 @@ violations are only counted in ``reports/final_checks.rpt``. The stage stops
 when a master has no free spare left, which means that the spare mix of the
 base must grow.
 
+On the first base with spares, the patch took these spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - gates
+     - flops
+   * - ``hold_count`` of each channel, with its hold select
+     - 28 and 28
+     - 4 and 4
+   * - guard of ``s1_defect`` at each table manager
+     - 6 and 6
+     - none
+   * - ``ctrl_hold`` and its write
+     - 12
+     - 4
+   * - read-back into ``rsp_data[8..11]``
+     - 13
+     - none
+
 The stage writes these reports beside its database:
 
 .. list-table::

@@ -819,14 +819,14 @@ puts $file "\nPatch nets: half perimeter of the pins (um), worst setup and hold 
 dict for {name slacks} [net_slacks [patch_nets]] {
   set net [$block findNet $name]
   set length [wire_length $net]
-  if {$length > [lindex $longest 0]} {
+  if {$length > [lindex $longest 0] && [string match eco_hold_* $name]} {
     set longest [list $length $name]
   }
   lassign $slacks setup hold
   puts $file [format "  %-50s %8.1f %8s %8s" $name $length \
     [expr {$setup eq "" ? "-" : [format %.3f $setup]}] [expr {$hold eq "" ? "-" : [format %.3f $hold]}]]
 }
-puts $file [format "\nLongest patch net: %s, %.1f um between its pins" [lindex $longest 1] [lindex $longest 0]]
+puts $file [format "\nLongest new net: %s, %.1f um between its pins" [lindex $longest 1] [lindex $longest 0]]
 puts $file [format "Design: setup %.3f ns, hold %.3f ns, %d antenna nets, %d routing violations" \
   $setup_slack $hold_slack $antenna_nets $markers]
 close $file
