@@ -141,7 +141,7 @@ On the first base with spares, the patch took these spares:
      - gates
      - flops
    * - ``hold_count`` of each channel, with its hold select
-     - 28 and 28
+     - 27 and 26, and 3 inverters of ``ctrl_hold`` that both share
      - 4 and 4
    * - guard of ``s1_defect`` at each table manager
      - 6 and 6
