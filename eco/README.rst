@@ -115,9 +115,10 @@ steps:
    ``hold_count`` and can sit by the table manager, and it reads
    ``s1_defect`` from the buffered net that its readers were on.
 5. Each new register takes the free spare flop nearest the base pins that its
-   output reaches, and each gate the free spare of its type nearest the
-   pins it connects. A spare of a unit group is taken before a nearer grid
-   spare when it lies at most 30 um further.
+   output reaches. A guard's gates take the free spares nearest the base
+   pins that the guard drives, and every other gate the free spare of its
+   type nearest the pins it connects. A spare of a unit group is taken
+   before a nearer grid spare when it lies at most 30 um further.
 6. The patched base is simulated and proved against the revised netlist at
    every endpoint, the new registers' data and resets included.
 7. The spare inputs leave their ties, and every net that gained or lost a
