@@ -177,8 +177,10 @@ Frozen check
 
 Sign-off compares the revision's database with the base's (``[frozen]`` in
 ``signoff/rdc_eco.toml``). Ports, pins, pin order, the outline, the placement,
-the clock tree and the base layers must be unchanged, and only the wires and
-vias of Metal1 to Metal5 and Via1 to Via4 may differ. The ``cells_added`` goal
-is 0. ``flow/eco_hold.tcl`` writes ``frozen_except.toml`` with an empty except
+the clock tree and the base layers must be unchanged, and so must the layers
+that ``layers`` lists. Sign-off holds every layer named there, so the list
+names the layers above the patch (TopVia1, TopMetal1, TopVia2 and
+TopMetal2), which leaves Metal1 to Metal5 and Via1 to Via4 free. The
+``cells_added`` goal is 0. ``flow/eco_hold.tcl`` writes ``frozen_except.toml`` with an empty except
 list beside its database, and ``make eco-source`` writes the same list until
 the ECO has run, so that the configuration can always be read.

@@ -70,12 +70,13 @@ reason = "each reset is released through its own two-flop synchronizer"
 
 # The ECO is made in metal alone. Its logic and flops are spare cells of the
 # base, so every base cell keeps its master, name and place, fill included,
-# and only the wires and vias of Metal1 to Metal5 may differ.
+# and only the wires and vias of Metal1 to Metal5 may differ. Sign-off holds
+# the layers that it lists, so they are the top layers above the patch.
 # frozen_except.toml of the ECO build holds an empty except list.
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO rewires spare cells that the base placed with their inputs tied, and adds, removes, moves and resizes nothing"
 
 # A metal-only ECO adds no cell
