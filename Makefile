@@ -308,8 +308,8 @@ $(ECO_BUILD)/design.json: $(ECO_STAMPS)/source.sha
 	git -C $(ECO_SOURCE) apply --verbose $(abspath $(ECO_PATCH))
 	python3 scripts/copy_design.py $(ECO_SOURCE) $@
 	@[ -f $(ECO_BUILD)/frozen_except.toml ] || printf '%s\n' \
-	  '# No ECO database yet. The metal-only ECO changes no base cell, so its list is' \
-	  '# empty as well.' '' '[frozen]' 'except = []' > $(ECO_BUILD)/frozen_except.toml
+	  '# No ECO database yet. flow/eco_hold.tcl replaces this with the list of its changes,' \
+	  '# and until then no base cell may change.' '' '[frozen]' 'except = []' > $(ECO_BUILD)/frozen_except.toml
 
 eco-bench: eco-source
 	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_bench
@@ -405,6 +405,7 @@ $(BUILD)/reports/power_sources.rpt: $(BUILD)/final.def FORCE
 # Both sign-off runs record their figures in runs/signoff.csv. Each step runs
 # even when an earlier one fails, and the summary lists the failures.
 SIGNOFF_THREADS ?= 8
+METAL_SIGNOFF_THREADS ?= 6
 OWN_CHECKS := place xprop scan-check route-check power-check
 .PHONY: signoff
 signoff:
@@ -419,9 +420,16 @@ signoff:
 	for target in views route-check clock-trace; do \
 	  $(MAKE) --no-print-directory $$target BUILD=$(ECO_BUILD) || failed="$$failed $$target-eco"; \
 	done; \
+	for target in eco-metal eco-metal-check eco-metal-faults; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory route-check BUILD=$(METAL_BUILD) || failed="$$failed route-check-metal"; \
+	$(SIGNOFF) run signoff/rdc_eco_metal.toml -D eco=$(METAL_BUILD) -D source=$(ECO_BUILD) -D base=$(BUILD) \
+	  -j $(METAL_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/rdc_eco_metal & metal_signoff=$$!; \
 	wait $$base_signoff || failed="$$failed signoff"; \
 	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_THREADS) --record \
 	  --out $(SIGNOFF_OUT)/rdc_eco || failed="$$failed signoff-eco"; \
+	wait $$metal_signoff || failed="$$failed signoff-metal"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -446,11 +454,11 @@ $(ECO_STAMPS)/synth.sha: $(ECO_BUILD)/design.json FORCE
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth.sha
 	$(call run,BUILD_DIR=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl $(YOSYS) -c flow/synth.tcl,eco_synth)
 
-# Functional patch on the spare cells of the base's final database, wired
-# and routed in metal alone
+# Functional patch, placement, routing and repair on the base's final
+# database
 $(ECO_STAMPS)/patch.sha: $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb FORCE
 	$(call stamp,flow/eco_hold.tcl flow/patch.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc \
-	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE)/reports/spares.rpt)
+	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb)
 
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/patch.sha
 	$(call run,BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) $(OPENROAD) -no_splash -exit flow/eco_hold.tcl,eco_hold)
@@ -515,3 +523,56 @@ eco-check-faults: $(ECO_BUILD)/final.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "Faults not caught:$$failed"; exit 1; fi; \
 	echo "Every fault was caught"
+
+# Defect-hold revision in metal alone, on the spare cells of the base's final
+# database, from the same revised netlist as the all-layer revision
+METAL_BUILD ?= build/rdc_metal
+METAL_STAMPS := $(METAL_BUILD)/stamps
+METAL_TARGETS := $(addprefix $(METAL_STAMPS)/,patch.sha gds.sha check.sha scan_check.sha) \
+  $(addprefix $(METAL_BUILD)/,final.odb final.gds)
+
+.PHONY: eco-metal eco-metal-check eco-metal-faults
+eco-metal: $(METAL_BUILD)/final.gds
+eco-metal-check: $(METAL_BUILD)/reports/check_eco.rpt $(METAL_BUILD)/reports/scan_check.rpt
+
+$(METAL_TARGETS): STAMPS := $(METAL_STAMPS)
+$(METAL_TARGETS): LOGS := $(METAL_BUILD)/logs
+
+$(METAL_STAMPS)/patch.sha: $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb FORCE
+	$(call stamp,flow/eco_metal.tcl flow/metal_patch.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc \
+	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE)/reports/spares.rpt)
+
+$(METAL_BUILD)/final.odb: $(METAL_STAMPS)/patch.sha
+	cp $(ECO_BUILD)/synth.v $(METAL_BUILD)/synth.v
+	$(call run,BUILD_DIR=$(METAL_BUILD) BASE_DIR=$(ECO_BASE) $(OPENROAD) -no_splash -exit flow/eco_metal.tcl,eco_metal)
+
+$(METAL_BUILD)/final.def $(METAL_BUILD)/reports/chains.rpt: $(METAL_BUILD)/final.odb
+
+$(METAL_STAMPS)/gds.sha: $(METAL_BUILD)/final.def FORCE
+	$(call stamp,flow/gds.py $(METAL_BUILD)/final.def)
+
+$(METAL_BUILD)/final.gds: $(METAL_STAMPS)/gds.sha
+	$(call run,BUILD_DIR=$(METAL_BUILD) $(KLAYOUT) -zz -r flow/gds.py,eco_metal_gds)
+
+$(METAL_STAMPS)/check.sha: $(METAL_BUILD)/final.odb FORCE
+	$(call stamp,scripts/check_eco.tcl $(SETUP) $(METAL_BUILD)/final.odb $(ECO_BASE)/final.odb)
+
+$(METAL_BUILD)/reports/check_eco.rpt: $(METAL_STAMPS)/check.sha
+	BUILD_DIR=$(METAL_BUILD) BASE_DIR=$(ECO_BASE) $(OPENROAD) -no_splash -exit scripts/check_eco.tcl 2>&1 | tee $@
+
+$(METAL_STAMPS)/scan_check.sha: $(METAL_BUILD)/final.odb FORCE
+	$(call stamp,scripts/scan_shift_check.sh tests/scan/rdc_scan_tb.v $(METAL_BUILD)/final.odb $(METAL_BUILD)/reports/chains.rpt)
+
+$(METAL_BUILD)/reports/scan_check.rpt: $(METAL_STAMPS)/scan_check.sha
+	CHAINS_DB=$(METAL_BUILD)/final.odb CHAIN_LIST=$(METAL_BUILD)/reports/chains.rpt SCAN_DIR=$(METAL_BUILD)/scan \
+	  scripts/scan_shift_check.sh 2>&1 | tee $@
+
+# The supply fault of tests/cases/eco_faults.tcl on the metal-only database
+eco-metal-faults: $(METAL_BUILD)/final.odb
+	@mkdir -p $(METAL_BUILD)/faults
+	ECO_FAULT=supply_strap_cut ECO_DB_IN=$(METAL_BUILD)/final.odb ECO_DB_OUT=$(METAL_BUILD)/faults/supply_strap_cut.odb \
+	  $(OPENROAD) -no_splash -exit tests/cases/eco_faults.tcl > $(METAL_BUILD)/faults/supply_strap_cut.log 2>&1
+	@if ECO_DB=$(METAL_BUILD)/faults/supply_strap_cut.odb BUILD_DIR=$(METAL_BUILD) BASE_DIR=$(ECO_BASE) \
+	  $(OPENROAD) -no_splash -exit scripts/check_eco.tcl > $(METAL_BUILD)/faults/supply_strap_cut.rpt 2>&1; then \
+	  echo "the checks passed on a cut supply strap"; exit 1; fi
+	grep '^FAIL power_grid ' $(METAL_BUILD)/faults/supply_strap_cut.rpt

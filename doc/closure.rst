@@ -159,9 +159,21 @@ nets are rerouted. Sizing that let legalization move cells freely, and hold
 buffers added to a margin, made the routed database worse twice (runs r09
 and r15). The last stage adds no useful skew: release 1.0 needed 8 delay
 buffers on the trellis clock, and with the fanout-8 tree, the padding and
-the repair rounds sizing alone closes setup. It then adds the Metal2
-patches of ``flow/drc_patch.txt``, which fill a notch that the router left
-in one net's own wires (run r25).
+the repair rounds sizing alone closes setup. A driver that no larger size
+can bring under the slew target gets a buffer beside it that takes its
+loads.
+
+From release 1.2 the flow adds 53 groups of spare cells before placement
+(:doc:`plan`, Spare cells). They are fixed cells with tied inputs and open
+outputs, and their 110 flops are ordinary sinks of the clock tree and links
+of the scan chains, so sign-off takes them without any setting of its own.
+The router asks for one access point per pin in every stage. With the
+router's default of three, the narrow pins of the kit gave off-grid points
+(pin centres such as x = 1.435 um in ``sg13g2_nand2_1``), each of which
+became a Metal2 grid line for the nets around it, and wires on those lines
+jogged 5 to 30 nm onto their vias' track. That left 547 nets with such a
+jog in run r27 and one M2.b marker in run r25. With one point, a route of
+run r27's database had none, and detailed routing took half the time.
 
 The defect-hold revision is patched into the base's routed database. The
 revised netlist is compared with the base on simulated register values,

@@ -73,8 +73,58 @@ the next ``make eco-source`` replaces the copy:
 
    git -C build/rdc_hold/src diff > eco/defect_hold.patch
 
-Making the revision in metal
-----------------------------
+Frozen placement list
+---------------------
+
+Sign-off compares the revision's database with the base's (``[frozen]`` in
+``signoff/rdc_eco.toml``). The pins, the outline, the clock tree and the place
+of every base cell must be unchanged, except for the cells that the except
+list of that table names. The list is given cell by cell, because a wildcard
+such as ``cell_*`` would hide a moved gate from the ``placement`` item and
+leave only the ``cells_moved_pct`` goal to notice it. It holds three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - item that sees the change
+     - release 1.0
+   * - base gates that the patch removes
+     - ``placement``
+     - 37
+   * - base gates that the repair resizes and legalization then moves
+     - ``placement``
+     - 27
+   * - new flops on spare sinks of the clock leaves
+     - ``clock_tree``
+     - 12
+
+Cells that the repair resizes where they stand are not listed. A new size
+changes no place, and sign-off fails an except entry that matches no change
+(the ``listed`` item). For the same reason the list leaves out fillers and
+antenna diodes, which sign-off does not compare.
+
+The names depend on the base, and only the ECO knows which gates the repair
+resizes, so the list can't be written before the ECO runs. At its end,
+``flow/eco_hold.tcl`` writes it to ``frozen_except.toml`` beside the ECO's
+final database, and ``signoff/rdc_eco.toml`` includes that file from the ECO
+build (``$eco/frozen_except.toml``). The list thus always belongs to the
+database under sign-off. ``make eco-source`` writes a list with no entries
+until the ECO has run, so that a sign-off of the bench alone can read its
+configuration. An empty list lets no base cell change, so it can only make
+the frozen checks fail.
+
+A wrong list never passes. A stale entry fails ``listed``, and a change that
+no entry names fails ``placement`` or ``clock_tree``. On the release-1.0
+databases, a gate moved by 2.88 um in a copy of the revision failed
+``placement`` with the list, and passed with the former wildcards. In run
+r22 the ECO listed 37 removed gates, 34 moved gates and 12 new flops, and
+the frozen check passed with them. In run r27 (release 1.1) it listed 36
+removed gates, 18 moved gates and 12 new flops, and the frozen check passed
+again (unchanged_LINE).
+
+The revision in metal alone
+---------------------------
 
 The revision is made on the routed base with Metal1 to Metal5 and their vias
 alone. Every base cell keeps its master, name and place, fill included, and
@@ -87,8 +137,10 @@ is tied to a ``tielo`` cell of its group, and every spare output is open. A
 spare flop is a working scan flop on the free ``clk``, with the synchronized
 core reset and a place on a chain.
 
-Run ``make eco-hold`` from the root. ``flow/eco_hold.tcl`` then works in these
-steps:
+Run ``make eco-metal`` from the root after ``make eco-hold``. It takes the
+revised netlist of ``build/rdc_hold`` and writes ``build/rdc_metal``
+(``METAL_BUILD``). ``flow/eco_metal.tcl``, with the procedures of
+``flow/metal_patch.tcl``, then works in these steps:
 
 1. Both netlists are simulated on the same register values, and ABC proves
    which endpoints changed. For each changed endpoint that the random
@@ -165,22 +217,20 @@ The stage writes these reports beside its database:
      - guarded signals, spares used by group and type, new registers and
        their flops, wire length and setup and hold slack of every patch net
    * - ``reports/chains.rpt``
-     - the scan chains, for the shift check of ``make eco-check``
+     - the scan chains, for the shift check of ``make eco-metal-check``
    * - ``reports/route_timing.rpt``
      - the worst setup paths at the slow corner and hold paths at the fast
        corner
    * - ``reports/final_checks.rpt``
      - changed base cells, antenna nets, routing violations and open nets
 
-Frozen check
-------------
+Its frozen check
+~~~~~~~~~~~~~~~~
 
-Sign-off compares the revision's database with the base's (``[frozen]`` in
-``signoff/rdc_eco.toml``). Ports, pins, pin order, the outline, the placement,
+Sign-off compares this revision's database with the base's (``[frozen]`` in
+``signoff/rdc_eco_metal.toml``). Ports, pins, pin order, the outline, the placement,
 the clock tree and the base layers must be unchanged, and so must the layers
 that ``layers`` lists. Sign-off holds every layer named there, so the list
 names the layers above the patch (TopVia1, TopMetal1, TopVia2 and
 TopMetal2), which leaves Metal1 to Metal5 and Via1 to Via4 free. The
-``cells_added`` goal is 0. ``flow/eco_hold.tcl`` writes ``frozen_except.toml`` with an empty except
-list beside its database, and ``make eco-source`` writes the same list until
-the ECO has run, so that the configuration can always be read.
+``cells_added`` goal is 0, and the configuration has no except list.

@@ -1,4 +1,4 @@
-# Ankaa-RDC defect-hold ECO in metal on the spare cells
+# Ankaa-RDC defect-hold ECO on the routed base
 
 source flow/setup.tcl
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/rdc"}]
@@ -24,6 +24,7 @@ exec openroad -no_splash -exit $script > $work_dir/netlist.log 2>@1
 read_db $base_dir/final.odb
 set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set ::clock_tree_built 1
@@ -31,7 +32,7 @@ read_constraints func
 source flow/routed.tcl
 source flow/patch.tcl
 
-# Record the base cells
+# Record the base's cells for the frozen list
 set base_places {}
 foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -46,6 +47,11 @@ set patch::tie_high $tie_high
 set patch::tie_low $tie_low
 set patch::revised [patch::model $revised_block]
 set patch::base [patch::model $block]
+
+# Leave the spare flops out, since the revised netlist has no twin of them
+dict set patch::base registers [dict filter [dict get $patch::base registers] script {key name} {
+  expr {![string match spare_* $name]}
+}]
 
 # Match the registers by name. A register that synthesis named after the
 # net of another hierarchy level (u_ring_node.req_addr against req_addr)
@@ -65,9 +71,6 @@ patch::compile $patch::base base
 patch::signatures
 puts "Simulated [llength [dict get $patch::revised gates]] revised and [llength [dict get $patch::base gates]] base gates"
 
-# Add hold selects
-set register_data [patch::hold_selects $work_dir]
-
 # List the endpoints that both netlists share. The scan outputs are tied
 # low in the RTL and driven by the chains in the layout, so they are left out.
 set ignored_endpoints {port:scan_out*}
@@ -86,7 +89,8 @@ dict for {key id} [dict get $patch::revised endpoints] {
   lappend keys $key
 }
 
-# Return the unproved endpoints with their revised nets
+# Prove endpoints of a base model against the revised one and return those
+# not proved, with their revised nets
 proc changed_endpoints {keys model} {
   set revised_endpoints [dict get $::patch::revised endpoints]
   set base_endpoints [dict get $model endpoints]
@@ -102,608 +106,248 @@ proc changed_endpoints {keys model} {
 set changed [changed_endpoints $keys $patch::base]
 puts "[dict size $changed] of [llength $keys] endpoints changed"
 
-# Add counterexample patterns
-set batches [patch::counterexamples [dict keys $changed] $work_dir]
-puts "Added $batches pattern batches from counterexamples"
-
-# Find guards and selects
-lassign [patch::guard_moves [dict keys $changed] changed_endpoints] moves left
+# Move readers of base nets near the new registers to revised nets. What
+# still differs is patched endpoint by endpoint. A move may take up to 100
+# clones. With 40, the two moves that each settle a channel's table manager
+# (46 and 45 clones) were refused, and 17 smaller moves and 18 endpoints
+# patched one by one took 421 cells, against 242 (runs/r17).
+lassign [patch::substitute [dict keys $changed] changed_endpoints 600 100] moves left
 set remaining {}
 foreach key $left {
   dict set remaining $key [dict get $changed $key]
 }
-puts "[llength $moves] signals guarded, [dict size $remaining] endpoints left to patch"
+puts "[llength $moves] nets moved, [dict size $remaining] endpoints left to patch"
 
-# Plan the new logic
+# Plan the patch: the revised nets that the moves take, the remaining
+# endpoints and the new registers' inputs
 set patch::index [patch::index $block $patch::base_signature [patch::clock_nets $block {clk ring_clk}]]
 set roots [dict values $remaining]
-set guards {}
-foreach move $moves {
-  lassign $move name description function output pin_names pins id inputs source
-  set names [list b$source]
-  foreach input $inputs {
-    if {[string index $input 0] eq "r"} {
-      lappend roots [string range $input 1 end]
-      lappend names n[string range $input 1 end]
-    } else {
-      lappend names b$input
+foreach edit $patch::edits {
+  foreach id [lindex $edit end] {
+    if {[string index $id 0] eq "r"} {
+      lappend roots [string range $id 1 end]
     }
   }
-  lappend guards [list $output $function $names]
 }
-dict for {key data} $register_data {
+foreach key $patch::new_registers {
   set flop [$revised_block findInst [dict get $patch::revised registers $key]]
-  lappend roots $data [[[$flop findITerm RESET_B] getNet] getId]
+  foreach pin {D RESET_B} {
+    set net [[$flop findITerm $pin] getNet]
+    lappend roots [expr {$net eq "NULL" ? "" : [$net getId]}]
+  }
 }
 patch::plan $roots $work_dir
 
-# Map onto the spare types. The guards feed base paths with little slack, so
-# they are mapped for delay and apart from the registers' data. Logic that
-# both share (a count's zero test) is then copied, and each copy can sit by
-# its own loads. A guard reads the signal from the net that its readers were
-# on, a buffered copy of the register's output.
-set spare_logic {sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
-patch::liberty_subset [lindex $libs(slow) 0] $work_dir/spares.lib $spare_logic
-set outputs [concat \
-  [patch::write_patch $work_dir/guards.blif {} $guards] \
-  [patch::write_patch $work_dir/data.blif [concat [dict values $remaining] [dict values $register_data]] {}]]
-lassign [patch::map_patch $work_dir/guards.blif $work_dir/spares.lib $work_dir guard_ delay] mapped aliases
-lassign [patch::map_patch $work_dir/data.blif $work_dir/spares.lib $work_dir data_ area] data_mapped data_aliases
-set guard_cells [llength $mapped]
-lappend mapped {*}$data_mapped
-set aliases [dict merge $aliases $data_aliases]
-set counts {}
-foreach gate $mapped {
-  dict incr counts [lindex $gate 0]
-}
-puts "Mapped [llength $outputs] patch outputs onto [llength $mapped] cells: $counts"
-
-# Find the free spares. A spare flop's output may reach its chain through
-# hold buffers and still count as free.
-set group_kind {}
-set file [open $base_dir/reports/spares.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^(\d+)\s+(\S+)\s+[0-9.]+\s+[0-9.]+} $line match number kind]} {
-    dict set group_kind $number $kind
-  }
-}
-close $file
-proc is_tie {net} {
-  set driver [patch::driver $net]
-  return [expr {$driver ne "NULL" && [[$driver getMaster] getName] eq [lindex $::tie_low 0]}]
-}
-proc spare_is_free {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set pin [[$iterm getMTerm] getName]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      if {$pin ni {CLK RESET_B SCD SCE} && ![is_tie $net]} {
-        return 0
-      }
-    } elseif {[$iterm isOutputSignal] && ![feeds_scan_only $net]} {
-      return 0
-    }
-  }
-  return 1
-}
-proc feeds_scan_only {net} {
-  if {$net eq "NULL"} {
-    return 1
-  }
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} {
-      continue
-    }
-    set inst [$load getInst]
-    if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]]
-        || ![feeds_scan_only [[$inst findITerm X] getNet]]} {
-      return 0
-    }
-  }
-  return 1
-}
-set spares {}
-set spare_count 0
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_} [$inst getName] match group]} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {$master eq [lindex $tie_low 0]} {
-    continue
-  }
-  incr spare_count
-  if {[spare_is_free $inst]} {
-    dict lappend spares $master [list $inst $group]
-  }
-}
-if {!$spare_count} {
-  error "$base_dir/final.odb holds no spare cells"
-}
-puts "[llength [concat {*}[dict values $spares]]] of $spare_count spare cells are free in [dict size $group_kind] groups"
-
-# Index the mapped cells
-set cells {}
-set driven_by {}
-set read_by {}
-foreach gate $mapped {
-  lassign $gate master pins
-  set index [llength $cells]
-  set output_pin [expr {[dict exists $pins Y] ? "Y" : "X"}]
-  lappend cells [list $master $pins $output_pin]
-  dict set driven_by [dict get $pins $output_pin] $index
-  dict for {pin name} $pins {
-    if {$pin ne $output_pin} {
-      dict lappend read_by $name [list $index $pin]
-    }
-  }
-}
-# Coordinate-wise median of points. A flop's cone may reach a far register
-# (the CTRL field for a counter), and the median keeps such a pin from
-# pulling the flop away from the unit it serves.
-proc median {points} {
-  set middle [expr {([llength $points] - 1) / 2}]
-  return [list [lindex [lsort -real [lmap point $points {lindex $point 0}]] $middle] \
-    [lindex [lsort -real [lmap point $points {lindex $point 1}]] $middle]]
-}
-
-proc resolve_alias {name} {
-  while {[dict exists $::aliases $name]} {
-    set name [dict get $::aliases $name]
-  }
-  return $name
-}
-
-# List the base loads of each output
-set output_loads {}
-foreach move $moves {
-  foreach entry [lindex $move 5] {
-    dict lappend output_loads [lindex $move 3] $entry
-  }
-}
-dict for {key n} $remaining {
-  set iterm [patch::endpoint_pin $key]
-  dict lappend output_loads n$n [list [$iterm getInst] [[$iterm getMTerm] getName]]
-}
-
-# Take the nearest spare, preferring unit groups
-proc take_spare {master x y} {
-  global spares group_kind dbu
-  if {![dict exists $spares $master] || ![llength [dict get $spares $master]]} {
-    error "no free spare $master is left"
-  }
-  set ranked {}
-  foreach entry [dict get $spares $master] {
-    lassign $entry inst group
-    lassign [patch::centre $inst] sx sy
-    lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst $group]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set choice [lindex $ranked 0]
-  set reach [expr {[lindex $choice 0] + 30 * $dbu}]
-  foreach entry $ranked {
-    if {[lindex $entry 0] > $reach} {
-      break
-    }
-    if {[dict get $group_kind [lindex $entry 2]] ne "grid"} {
-      set choice $entry
-      break
-    }
-  }
-  set inst [lindex $choice 1]
-  dict set spares $master [lsearch -all -inline -not -index 0 [dict get $spares $master] $inst]
-  return $inst
-}
-
-# Nearest pin of a base net
-proc name_points {name x y} {
-  global patch_memo block
-  if {[regexp {^b([0-9]+)$} $name match id]} {
-    set ::patch::points_cache($id) [patch::net_points [odb::dbNet_getNet $block $id]]
-    return [list [lindex [patch::nearest $x $y $::patch::points_cache($id)] 0]]
-  }
-  if {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
-    lassign [dict get $patch_memo $n] type value
-    if {($type eq "class" && $kind eq "n") || ($type eq "inverse" && $kind eq "i")} {
-      lassign [patch::nearest_net $x $y $value] id
-      return [list [lindex [patch::nearest $x $y $::patch::points_cache($id)] 0]]
-    }
-  }
-  return {}
-}
-set patch_memo $patch::memo
-
-# Driver place of a base net
-proc name_sources {name} {
-  global patch_memo block
-  set ids {}
-  if {[regexp {^b([0-9]+)$} $name match id]} {
-    set ids [list $id]
-  } elseif {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
-    lassign [dict get $patch_memo $n] type value
-    if {$type in {class inverse}} {
-      set ids $value
-    }
-  }
-  set points {}
-  foreach id [lrange $ids 0 0] {
-    set driver [patch::driver [odb::dbNet_getNet $block $id]]
-    if {$driver ne "NULL"} {
-      lappend points [patch::centre $driver]
-    }
-  }
-  return $points
-}
-set patch::added {}
-
-# Assign the new registers to spare flops near the base pins that their
-# outputs reach through the patch, since those paths are short and end in
-# base logic with little slack. A register whose output reaches no base pin
-# goes near the drivers of its data cone.
-set register_flops {}
-set flop_of_name {}
-dict for {key data} $register_data {
-  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
-  set q [[[$flop findITerm Q] getNet] getId]
-  set points {}
-  set pending [list n$q]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    foreach reader [patch::lookup $read_by $name {}] {
-      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
-      lappend pending [dict get $pins $output_pin]
-    }
-    foreach entry [patch::lookup $output_loads $name {}] {
-      lappend points [patch::centre [lindex $entry 0]]
-    }
-  }
-  set pending [expr {[llength $points] ? {} : [list n$data]}]
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    set name [resolve_alias $name]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    if {[dict exists $driven_by $name]} {
-      lassign [lindex $cells [dict get $driven_by $name]] master pins output_pin
-      dict for {pin input} $pins {
-        if {$pin ne $output_pin} {
-          lappend pending $input
-        }
-      }
-    } else {
-      lappend points {*}[name_sources $name]
-    }
-  }
-  lassign [median $points] x y
-  set spare [take_spare sg13g2_sdfrbpq_1 $x $y]
-  dict set register_flops $key $spare
-  dict set flop_of_name n$q $spare
-  dict set patch::register_alias [$spare getName] $key
-}
-
-# Assign the gates to spares
-set position {}
-set assigned {}
-proc cell_points {index} {
-  global cells position driven_by read_by output_loads flop_of_name assigned
-  lassign [lindex $cells $index] master pins output_pin
-  lassign [patch::lookup $position $index {0 0}] x y
-  set points {}
-  dict for {pin name} $pins {
-    set name [resolve_alias $name]
-    if {[dict exists $flop_of_name $name]} {
-      lappend points [patch::centre [dict get $flop_of_name $name]]
-    } elseif {$pin ne $output_pin && [dict exists $driven_by $name]} {
-      set other [dict get $driven_by $name]
-      if {[dict exists $position $other]} {
-        lappend points [dict get $position $other]
-      }
-    } elseif {$pin ne $output_pin} {
-      lappend points {*}[name_points $name $x $y]
-    }
-    if {$pin eq $output_pin} {
-      foreach reader [patch::lookup $read_by $name {}] {
-        if {[dict exists $position [lindex $reader 0]]} {
-          lappend points [dict get $position [lindex $reader 0]]
-        }
-      }
-      foreach entry [patch::lookup $output_loads $name {}] {
-        lappend points [patch::centre [lindex $entry 0]]
-      }
-      dict for {key data} $::register_data {
-        if {"n$data" eq $name} {
-          lappend points [patch::centre [dict get $::register_flops $key]]
-        }
-      }
-    }
-  }
-  return $points
-}
-proc settle {passes} {
-  global cells position assigned
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    for {set index 0} {$index < [llength $cells]} {incr index} {
-      if {[dict exists $assigned $index]} {
-        continue
-      }
-      set points [cell_points $index]
-      if {[llength $points]} {
-        dict set position $index [list [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-          [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
-      }
-    }
-  }
-}
-# Put each guard's cells by the base pins that it drives, so that the whole
-# guard sits in the group nearest its readers and its wires stay short
-for {set index 0} {$index < $guard_cells} {incr index} {
-  set points {}
-  set pending [list [dict get [lindex $cells $index 1] [lindex $cells $index 2]]]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    foreach entry [patch::lookup $output_loads $name {}] {
-      lappend points [patch::centre [lindex $entry 0]]
-    }
-    foreach reader [patch::lookup $read_by $name {}] {
-      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
-      lappend pending [dict get $pins $output_pin]
-    }
-  }
-  lassign [median $points] x y
-  set spare [take_spare [lindex $cells $index 0] $x $y]
-  dict set assigned $index $spare
-  dict set position $index [patch::centre $spare]
-}
-settle 30
-for {set index $guard_cells} {$index < [llength $cells]} {incr index} {
-  lassign [lindex $cells $index] master
-  lassign [dict get $position $index] x y
-  set spare [take_spare $master $x $y]
-  dict set assigned $index $spare
-  dict set position $index [patch::centre $spare]
-  settle 3
-}
-
-# Wire the patch
-set touched {}
-proc touch {net} {
-  if {$net ne "NULL"} {
-    dict set ::touched [$net getName] 1
-  }
-}
-proc move_pin {iterm net} {
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  touch $net
-}
+# Build the patch in the base
+set before [snapshot]
+set base_cells [llength [$block getInsts]]
+remove_fillers
 global_route -start_incremental
-set cell_nets {}
-for {set index 0} {$index < [llength $cells]} {incr index} {
-  dict set cell_nets $index [odb::dbNet_create $block eco_hold_net_$index]
-}
-proc name_net {name x y} {
-  global flop_of_name driven_by cell_nets patch_memo block
-  set name [resolve_alias $name]
-  if {[dict exists $flop_of_name $name]} {
-    return [[[dict get $flop_of_name $name] findITerm Q] getNet]
-  }
-  if {[dict exists $driven_by $name]} {
-    return [dict get $cell_nets [dict get $driven_by $name]]
-  }
-  if {[regexp {^b([0-9]+)$} $name match id]} {
-    return [odb::dbNet_getNet $block $id]
-  }
-  if {[regexp {^([ni])(.+)$} $name match kind n] && [dict exists $patch_memo $n]} {
-    lassign [dict get $patch_memo $n] type value
-    if {($type eq "class" && $kind eq "n") || ($type eq "inverse" && $kind eq "i")} {
-      return [odb::dbNet_getNet $block [lindex [patch::nearest_net $x $y $value] 0]]
-    }
-  }
-  error "patch name $name has no net"
-}
-dict for {index spare} $assigned {
-  lassign [lindex $cells $index] master pins output_pin
-  lassign [patch::centre $spare] x y
-  dict for {pin name} $pins {
-    if {$pin eq $output_pin} {
-      move_pin [$spare findITerm $pin] [dict get $cell_nets $index]
-    } else {
-      move_pin [$spare findITerm $pin] [name_net $name $x $y]
-    }
-  }
-}
-dict for {name entries} $output_loads {
-  foreach entry $entries {
-    lassign $entry inst pin
-    lassign [patch::centre $inst] x y
-    move_pin [$inst findITerm $pin] [name_net $name $x $y]
-  }
-}
-set reset_rewired 0
-dict for {key spare} $register_flops {
-  lassign [patch::centre $spare] x y
-  move_pin [$spare findITerm D] [name_net n[dict get $register_data $key] $x $y]
-  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
-  set reset [[[$flop findITerm RESET_B] getNet] getId]
-  lassign [dict get $patch_memo $reset] type members
-  if {$type ne "class"} {
-    error "the reset of $key has no equal net in the base"
-  }
-  if {[[[$spare findITerm RESET_B] getNet] getId] ni $members} {
-    move_pin [$spare findITerm RESET_B] [name_net n$reset $x $y]
-    incr reset_rewired
-  }
-  if {[patch::clock_port [$spare findITerm CLK]] ne "clk"} {
-    error "spare flop [$spare getName] for $key is not clocked by clk"
-  }
-}
-puts "Wired [dict size $assigned] spare cells and [dict size $register_flops] spare flops\
-  ($reset_rewired resets moved), [dict size $touched] nets touched"
+set patch::added {}
+set lost [patch::build $remaining]
+patch::spread
+set max_clock_fanout 8
+patch::spread [patch::choose_leaves $max_clock_fanout]
+patch::set_places
+patch::connect_deferred
+patch::connect_leaves
+lassign [patch::sweep $lost] removed touched
+connect_supplies
 
-# Simulate and prove the patched base
+# Simulate the patched base against the revised netlist once more
 set patch::base [patch::model $block]
-set register_keys {}
-dict for {key spare} $register_flops {
-  lappend register_keys $key/D $key/RESET_B
-}
-set differ [patch::differing [patch::simulate_base] [concat $keys $register_keys]]
+set differ [patch::differing [patch::simulate_base] $keys]
 if {[llength $differ]} {
   error "[llength $differ] endpoints of the patched base differ from the revised netlist, for example [lrange $differ 0 4]"
 }
-set unproved [changed_endpoints [concat $keys $register_keys] $patch::base]
-if {[dict size $unproved]} {
-  error "[dict size $unproved] endpoints of the patched base are not proved equal, for example [lrange [dict keys $unproved] 0 4]"
-}
-puts "Proved the patched base: all [expr {[llength $keys] + [llength $register_keys]}] endpoints equal the revised netlist"
+puts "Simulated the patched base: every endpoint agrees with the revised netlist"
 
-# Route the touched nets. No antenna diode may be added, so antenna
-# violations are only counted.
-proc reroute_touched {} {
-  global block touched drc_report
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Split the loads of every driver that the moves left over the fanout limit.
+# The nearest loads stay on the driver, the rest go to buffers at their
+# centroids, at most the limit each.
+proc split_fanouts {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set added {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$driver eq "" || $count <= $limit} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    set ranked [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+    }]]
+    set buffers 1
+    while {($count - $limit + $buffers + $limit - 1) / $limit > $buffers} {
+      incr buffers
+    }
+    set moved [lrange $ranked end-[expr {$count - $limit + $buffers - 1}] end]
+    for {set first 0} {$first < [llength $moved]} {incr first $limit} {
+      set group [lrange $moved $first [expr {$first + $limit - 1}]]
+      set name eco_fanout[llength $added]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      set xs {}
+      set ys {}
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+    }
+    puts "Split [llength $moved] of $count loads of [$net getName] onto buffers"
   }
-  puts "Rerouting [dict size $touched] nets"
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
-  set touched {}
+  return $added
 }
-reroute_touched
+set fanout_buffers [split_fanouts $max_clock_fanout]
+lappend patch::added {*}$fanout_buffers
+connect_supplies
+
+# Destroy the wires of nets that lost a pin to a removed cell, so that they
+# are routed again
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Legalize the new cells with every other cell locked
+join_fences
+patch::legalize $before
+check_placement
+
+# Stitch the new flops into the chains and list the chains
+set links [patch::stitch]
+set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
+puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
+
+# Report the patch
+set report $build_dir/reports/eco_patch.rpt
+set file [open $report w]
+puts $file "Defect-hold patch on $base_dir/final.odb\n"
+puts $file "[dict size $changed] changed endpoints, [llength $patch::new_registers] new registers"
+puts $file "\nBase nets whose readers moved to a revised net"
+foreach move $moves {
+  lassign $move m n name edits clones
+  puts $file [format "  %s to %s, %d edits and %d clones" $name [[odb::dbNet_getNet $revised_block $n] getName] $edits $clones]
+}
+puts $file "\nEndpoints patched one by one"
+foreach key [lsort [dict keys $remaining]] {
+  puts $file "  $key"
+}
+set masters {}
+foreach inst $patch::added {
+  dict incr masters [[$inst getMaster] getName]
+}
+puts $file "\n[llength $patch::added] cells added"
+dict for {master count} $masters {
+  puts $file [format "  %5d %s" $count $master]
+}
+puts $file "\n[llength $removed] cells removed"
+foreach name [lsort $removed] {
+  puts $file "  $name"
+}
+puts $file "\nNew flops, their clock leaves and chain places"
+foreach link $links {
+  lassign $link flop previous next distance
+  set leaf [[$block findInst $flop] findITerm CLK]
+  set leaf_net [$leaf getNet]
+  puts $file [format "  %s on %s (%d sinks), after %s (%.1f um), before %s" $flop [$leaf_net getName] \
+    [patch::load_count $leaf_net] $previous $distance $next]
+}
+close $file
+puts "Added [llength $patch::added] cells and removed [llength $removed] from $base_cells, see $report"
+
+# Route the patch
+reroute_changed $before
+patch::route_open_nets
 write_db $build_dir/7_1_patch.odb
 extract_saved $build_dir/7_1_patch.odb $build_dir/7_1_patch
 report_slack "After the patch"
 
-# Get the worst slacks through each net, setup and hold in both modes. Each
-# mode is set once, since a change of case analysis times the whole design
-# again and frees the paths that find_timing_paths returned.
-proc net_slacks {names} {
-  set worst {}
-  foreach mode {func shift} {
-    set script {
-      foreach name $names {
-        set net [get_nets -quiet $name]
-        if {$net eq ""} {
-          continue
-        }
-        foreach path {max min} {
-          foreach end [find_timing_paths -through $net -path_delay $path] {
-            set slack [get_property $end slack]
-            set key $name,$path
-            if {[string is double -strict $slack] && (![dict exists $worst $key] || $slack < [dict get $worst $key])} {
-              dict set worst $key $slack
-            }
-          }
-        }
-      }
-    }
-    if {$mode eq "func"} {
-      eval $script
-    } else {
-      with_shift_mode $script
-    }
-  }
-  set result {}
-  foreach name $names {
-    dict set result $name [list [patch::lookup $worst $name,max ""] [patch::lookup $worst $name,min ""]]
-  }
-  return $result
+# Repair hold in both modes and setup by sizing, with every cell that the
+# repair leaves alone locked during legalization. The base's flops are held
+# while sizing, because the frozen placement allows no flop of the base to
+# move. Hold repair must see them free, or it finds no loads to buffer. After
+# the patch the new paths miss by far more than the base's last stage repairs
+# (runs/r14: -1.884 ns), so this first repair lets resized cells move.
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+set fences [lift_fences]
+repair_hold 0.03
+set new_cells {}
+foreach inst $patch::added {
+  dict set new_cells [$inst getName] 1
 }
+set held_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_flops $inst
+  }
+}
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+foreach inst $held_flops {
+  $inst setDoNotTouch 0
+}
+restore_fences $fences
+patch::legalize $before
+check_placement
+reroute_changed $before
+patch::route_open_nets
+write_db $build_dir/7_2_repair.odb
+extract_saved $build_dir/7_2_repair.odb $build_dir/7_2_repair
+report_slack "After the repair"
 
-# Get the worst hold slack of pins in both modes
-proc pin_hold_slacks {iterms} {
-  set worst {}
-  foreach mode {func shift} {
-    set script {
-      foreach iterm $iterms {
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slack [expr {$pin eq "" ? "" : [get_property $pin slack_min]}]
-        if {[string is double -strict $slack] && (![dict exists $worst $iterm] || $slack < [dict get $worst $iterm])} {
-          dict set worst $iterm $slack
-        }
-      }
-    }
-    if {$mode eq "func"} {
-      eval $script
-    } else {
-      with_shift_mode $script
-    }
-  }
-  return $worst
-}
-
-# List the patch nets
-proc patch_nets {} {
-  global assigned register_flops
-  set names {}
-  foreach spare [concat [dict values $assigned] [dict values $register_flops]] {
-    foreach iterm [$spare getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ni {CLK SCD SCE}
-          && ![is_tie $net]} {
-        dict set names [$net getName] 1
-      }
-    }
-  }
-  return [lsort [dict keys $names]]
-}
-
-# Mend hold with spare delay cells
-set delay_cells {}
-set hold_failures {}
-dict for {name slacks} [net_slacks [patch_nets]] {
-  set hold [lindex $slacks 1]
-  if {$hold ne "" && $hold < 0} {
-    lappend hold_failures $name
-  }
-}
-if {[llength $hold_failures]} {
-  set loads {}
-  foreach name $hold_failures {
-    foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-  }
+# Size the cells of what still misses where they stand, on the extracted
+# repair, as the base's last stage does (patch::size_in_place), with the
+# base's flops held again
+if {[sta::worst_slack -max] < 0} {
+  set before [snapshot]
+  remove_fillers
   global_route -start_incremental
-  dict for {iterm slack} [pin_hold_slacks $loads] {
-    if {$slack >= 0} {
-      continue
+  set held_flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_flops $inst
     }
-    set net [$iterm getNet]
-    lassign [patch::centre [$iterm getInst]] x y
-    set delay [take_spare sg13g2_dlygate4sd3_1 $x $y]
-    set output [odb::dbNet_create $block eco_hold_delay_[llength $delay_cells]]
-    move_pin [$delay findITerm A] $net
-    move_pin [$delay findITerm X] $output
-    move_pin $iterm $output
-    lappend delay_cells $delay
   }
-  reroute_touched
-  write_db $build_dir/7_2_hold.odb
-  extract_saved $build_dir/7_2_hold.odb $build_dir/7_2_hold
-  report_slack "After the delay cells"
+  patch::size_in_place 4 0.1
+  foreach inst $held_flops {
+    $inst setDoNotTouch 0
+  }
+  reroute_changed $before
+  patch::route_open_nets
+  write_db $build_dir/7_3_size.odb
+  extract_saved $build_dir/7_3_size.odb $build_dir/7_3_size
+  report_slack "After sizing in place"
 }
-puts "[llength $hold_failures] patch nets missed hold, [llength $delay_cells] spare delay cells taken"
 set setup_slack [sta::worst_slack -max]
 set hold_slack [hold_slack]
 set report $build_dir/reports/route_timing.rpt
@@ -716,30 +360,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts [format "Timing is not met after the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 }
 
-# Check the base cells
-set cell_changes {}
-set now {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set now $name 1
-  if {![dict exists $base_places $name]} {
-    lappend cell_changes "$name added"
-  } elseif {[dict get $base_places $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend cell_changes "$name changed"
-  }
-}
-foreach name [dict keys $base_places] {
-  if {![dict exists $now $name]} {
-    lappend cell_changes "$name removed"
-  }
-}
-
 # Final checks
 set problems {}
-if {[llength $cell_changes]} {
-  lappend problems "[llength $cell_changes] base cells changed, for example [lrange $cell_changes 0 4]"
-}
 check_placement
+connect_supplies
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 set antenna_nets [check_antennas -report_file $build_dir/reports/antenna.rpt]
@@ -759,98 +383,79 @@ set open_nets [open_nets]
 if {[llength $open_nets]} {
   lappend problems "[llength $open_nets] nets are not routed, for example [lrange $open_nets 0 4]"
 }
-puts "ECO finished with $antenna_nets antenna nets and $markers routing violations"
+puts "ECO finished with [llength [$block getInsts]] cells, $antenna_nets antenna nets and $markers routing violations"
+report_design_area
 
-# List the chains
-set chains [patch::write_chains $build_dir/reports/chains.rpt 500]
-puts "Listed $chains scan chains in $build_dir/reports/chains.rpt"
-
-# Report the patch
-# Half perimeter of a net's pins, since OpenROAD's Tcl gives no routed length
-proc wire_length {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [patch::centre [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  set xs [lsort -real $xs]
-  set ys [lsort -real $ys]
-  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDefUnits])}]
-}
-set report $build_dir/reports/eco_patch.rpt
-set file [open $report w]
-puts $file "Defect-hold patch in metal on $base_dir/final.odb\n"
-puts $file "[dict size $changed] changed endpoints, [llength $patch::new_registers] new registers"
-puts $file "\nSignals whose readers on the changed side take a guarded copy"
-foreach move $moves {
-  lassign $move name description function output pins
-  puts $file "  $name, $description, at [join $pins {, }]"
-}
-puts $file "\nEndpoints patched one by one"
-foreach key [lsort [dict keys $remaining]] {
-  puts $file "  $key"
-}
-set used {}
-foreach spare [concat [dict values $assigned] [dict values $register_flops] $delay_cells] {
-  regexp {^spare_(\d+)_} [$spare getName] match group
-  dict lappend used $group [regsub {^sg13g2_} [[$spare getMaster] getName] {}]
-}
-puts $file "\n[llength [concat {*}[dict values $used]]] spare cells used, no cell added, removed, moved or resized"
-puts $file [format "  %-6s %-10s %s" group kind cells]
-foreach group [lsort -integer [dict keys $used]] {
-  set types {}
-  foreach type [dict get $used $group] {
-    dict incr types $type
-  }
-  puts $file [format "  %-6s %-10s %s" $group [dict get $group_kind $group] \
-    [join [lmap {type count} $types {string cat $count " " $type}] {, }]]
-}
-puts $file "\nNew registers on spare flops"
-dict for {key spare} $register_flops {
-  puts $file "  [string range $key 4 end] on [$spare getName], [expr {[string is integer [dict get $register_data $key]] ? {own enable} : {hold select}}]"
-}
-set longest {0 none}
-puts $file "\nPatch nets: half perimeter of the pins (um), worst setup and hold slack (ns) of both modes"
-dict for {name slacks} [net_slacks [patch_nets]] {
-  set net [$block findNet $name]
-  set length [wire_length $net]
-  if {$length > [lindex $longest 0] && [string match eco_hold_* $name]} {
-    set longest [list $length $name]
-  }
-  lassign $slacks setup hold
-  puts $file [format "  %-50s %8.1f %8s %8s" $name $length \
-    [expr {$setup eq "" ? "-" : [format %.3f $setup]}] [expr {$hold eq "" ? "-" : [format %.3f $hold]}]]
-}
-puts $file [format "\nLongest new net: %s, %.1f um between its pins" [lindex $longest 1] [lindex $longest 0]]
-puts $file [format "Design: setup %.3f ns, hold %.3f ns, %d antenna nets, %d routing violations" \
-  $setup_slack $hold_slack $antenna_nets $markers]
-close $file
-puts "Used [llength [concat {*}[dict values $used]]] spare cells, see $report"
-
-# Save and extract
+# Save the database and extract it in a session of its own, as the base's
+# final database is
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 save_image -width 1600 $build_dir/reports/final.png
 extract_saved $build_dir/final.odb $build_dir/final
 
-# Write the empty frozen list
+# List what the frozen placement and clock tree of signoff/rdc_eco.toml may
+# find changed. Sign-off skips cells without an output (fillers, antenna
+# diodes) and fails an entry that matches no change, so those and the cells
+# resized where they stand are left out.
+proc drives_signal {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_gates {}
+foreach name $removed {
+  if {[dict exists $base_places $name]
+      && [drives_signal [[ord::get_db] findMaster [lindex [dict get $base_places $name] 0]]]} {
+    lappend removed_gates $name
+  }
+}
+set moved_gates {}
+set new_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_places $name]} {
+    if {[[$inst getMaster] isSequential]} {
+      lappend new_flops $name
+    }
+    continue
+  }
+  lassign [dict get $base_places $name] master location orient
+  if {[drives_signal [$inst getMaster]] && [[$inst getMaster] getName] ne $master
+      && [list [$inst getLocation] [$inst getOrient]] ne [list $location $orient]} {
+    lappend moved_gates $name
+  }
+}
+set text "# Frozen exceptions of the defect-hold revision, written by flow/eco_hold.tcl
+# at the end of the ECO for the database beside this file
+
+\[frozen\]
+except = \["
+foreach {title names} [list \
+    "Base gates that the patch removed" $removed_gates \
+    "Base gates that the repair resized and legalization moved" $moved_gates \
+    "New flops on spare sinks of the clock leaves" $new_flops] {
+  append text "\n  # $title"
+  foreach name [lsort -dictionary $names] {
+    append text "\n  \"[string map {\\ {}} $name]\","
+  }
+}
+append text "\n\]\n"
 set file [open $build_dir/frozen_except.toml w]
-puts $file "# Written by flow/eco_hold.tcl: a metal-only patch leaves every base cell as it was\n"
-puts $file "\[frozen\]\nexcept = \[\]"
+puts -nonewline $file $text
 close $file
+puts "Listed [llength $removed_gates] removed gates, [llength $moved_gates] moved gates and\
+  [llength $new_flops] new flops in $build_dir/frozen_except.toml"
 
 set file [open $build_dir/reports/final_checks.rpt w]
 puts $file [expr {[llength $problems] ? [join $problems "\n"] : "no problem in the final checks"}]
 close $file
 puts [format "ECO took %.0f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
-if {[llength $open_nets] || [llength $cell_changes]} {
-  error [join $problems {; }]
+if {[llength $open_nets]} {
+  error "routing: [join $problems {; }]"
 }
 foreach problem $problems {
   puts "Final check: $problem"

@@ -68,21 +68,20 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is released through its own two-flop synchronizer"
 
-# The ECO is made in metal alone. Its logic and flops are spare cells of the
-# base, so every base cell keeps its master, name and place, fill included,
-# and only the wires and vias of Metal1 to Metal5 may differ. Sign-off holds
-# the layers that it lists, so they are the top layers above the patch.
-# frozen_except.toml of the ECO build holds an empty except list.
+# The ECO adds the hold logic and its flops, removes the gates that it leaves
+# without loads, and sizes for timing. Pins, the outline, the clock tree and
+# every register of the base stay where they are. The exceptions are named one
+# by one in frozen_except.toml of the ECO build, which flow/eco_hold.tcl writes
+# with the database, since the names follow the base and the repair.
 [frozen]
 start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only ECO rewires spare cells that the base placed with their inputs tied, and adds, removes, moves and resizes nothing"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch removes the gates that it leaves without loads, legalization moves gates and repair buffers that timing repair resized, and the new flops join spare sinks of existing leaves"
 
-# A metal-only ECO adds no cell
+# New cells with the repair's hold buffers, 309 on the r09 base
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 350
 
 # Moved cells, at most 2% of the placed cells
 [[goal]]

@@ -6,15 +6,20 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set row [expr {round(3.78 * $dbu)}]
 
-# Find the new flops: spare flops whose D pin has left its tie
+# Find the new flops: those named after the defect-hold registers, or spare
+# flops whose D pin has left its tie
 set new_flops {}
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+  if {[regexp {hold_count|cfg_hold} [$inst getName]]} {
     lappend new_flops $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend new_flops $inst
+    }
   }
 }
 if {![llength $new_flops]} {
