@@ -4,8 +4,6 @@ namespace eval patch {
   variable width 256
   variable mask [expr {(1 << 256) - 1}]
   variable functions {}
-  variable cell_count 0
-  variable net_count 0
   variable register_alias {}
   variable synthetic {}
 }
@@ -513,240 +511,6 @@ proc patch::differing {endpoint_signatures keys} {
   return $result
 }
 
-# Look for base nets whose readers can take a revised net instead, so that
-# the patch changes a few nets near the new registers rather than each
-# changed endpoint. A candidate is a base net that equals a revised net once
-# the new registers are 0. Gates after the moved readers that feed changed
-# endpoints alone are rewired, and those that also feed unchanged ones are
-# cloned, so no unchanged endpoint sees the move. A move is kept when the
-# proof finds fewer changed endpoints. A move takes at most $max_clones
-# clones. Returns the moves and the endpoints that still differ, and leaves
-# the base model edited.
-proc patch::substitute {changed prover {trials 600} {max_clones 40}} {
-  variable base
-  variable batches
-  variable revised
-  variable revised_signature
-  variable restricted_signature
-  variable base_signature
-  variable edits
-
-  # Index the revised nets that depend on the new registers by their
-  # signature with the registers at 0
-  variable mask
-  set constants [list [lrepeat [llength $batches] 0] [lrepeat [llength $batches] $mask]]
-  set restricted {}
-  dict for {id signature} $restricted_signature {
-    if {$signature ne [dict get $revised_signature $id] && $signature ni $constants} {
-      dict lappend restricted $signature $id
-    }
-  }
-
-  # Measure how far each revised net lies behind the new registers, counted
-  # in gates that depend on them
-  set depth {}
-  dict for {id key} [dict get $revised variables] {
-    if {$key in $::patch::new_registers} {
-      dict set depth $id 0
-    }
-  }
-  foreach gate [dict get $revised gates] {
-    lassign $gate output function inputs
-    foreach id $inputs {
-      if {[dict exists $depth $id]} {
-        dict set depth $output [expr {max([lookup $depth $output 0], [dict get $depth $id] + 1)}]
-      }
-    }
-  }
-  dict for {signature ids} $restricted {
-    dict set restricted $signature [lsort -command [list patch::by_depth $depth] $ids]
-  }
-
-  # Order the candidates: revised nets close to the new registers first,
-  # then base nets close to the registers
-  set level {}
-  foreach gate [dict get $base gates] {
-    lassign $gate output function inputs
-    set deepest 0
-    foreach id $inputs {
-      set deepest [expr {max($deepest, [lookup $level $id 0])}]
-    }
-    dict set level $output [expr {$deepest + 1}]
-  }
-  set candidates {}
-  dict for {id signature} $base_signature {
-    if {[dict exists $restricted $signature]} {
-      set nearest [dict get $depth [lindex [dict get $restricted $signature] 0]]
-      lappend candidates [list $id [lookup $level $id 0] 0 $nearest]
-    }
-    set inverse [complement $signature]
-    if {[dict exists $restricted $inverse]} {
-      set nearest [dict get $depth [lindex [dict get $restricted $inverse] 0]]
-      lappend candidates [list $id [lookup $level $id 0] 1 $nearest]
-    }
-  }
-  set candidates [lsort -integer -index 3 [lsort -integer -index 1 $candidates]]
-
-  set edits {}
-  set moves {}
-  set clone_count 0
-  set tried 0
-  set original $base_signature
-  set revised_endpoints [dict get $revised endpoints]
-  lassign [reach $changed] readers reach
-  foreach candidate $candidates {
-    if {![llength $changed] || $tried >= $trials} {
-      break
-    }
-    lassign $candidate m level inverted
-    if {!([lookup $reach $m 0] & 1)} {
-      continue
-    }
-    set signature [dict get $original $m]
-    if {$inverted} {
-      set signature [complement $signature]
-    }
-    foreach n [lrange [dict get $restricted $signature] 0 2] {
-      incr tried
-
-      # Rewire or clone every gate after m that feeds a changed endpoint. A
-      # revised net of the opposite sense comes through a new inverter.
-      set trial_edits {}
-      set trial_gates {}
-      set gates {}
-      set clones 0
-      if {$inverted} {
-        set inverter c$clone_count
-        set clones 1
-        set gate [list $inverter ::patch::f::sg13g2_inv_1__Y [list r$n]]
-        lappend gates $gate
-        lappend trial_gates $gate
-        lappend trial_edits [list clone $inverter inverter [list r$n]]
-        set new_version [dict create $m $inverter]
-      } else {
-        set new_version [dict create $m r$n]
-      }
-      foreach gate [dict get $base gates] {
-        lassign $gate output function inputs
-        lappend gates $gate
-        if {!([lookup $reach $output 0] & 1)} {
-          continue
-        }
-        set touched 0
-        set new_inputs {}
-        foreach id $inputs {
-          if {[dict exists $new_version $id]} {
-            set touched 1
-            lappend new_inputs [dict get $new_version $id]
-          } else {
-            lappend new_inputs $id
-          }
-        }
-        if {!$touched} {
-          continue
-        }
-        if {[dict get $reach $output] == 1} {
-          lset gates end [list $output $function $new_inputs]
-          dict set new_version $output $output
-          lappend trial_gates [list $output $function $new_inputs]
-          if {$new_inputs ne $inputs} {
-            lappend trial_edits [list rewire $output $inputs $new_inputs]
-          }
-        } else {
-          set clone c[expr {$clone_count + $clones}]
-          incr clones
-          lappend gates [list $clone $function $new_inputs]
-          lappend trial_gates [list $clone $function $new_inputs]
-          dict set new_version $output $clone
-          lappend trial_edits [list clone $clone $output $new_inputs]
-        }
-      }
-      set endpoints [dict get $base endpoints]
-      foreach key $changed {
-        set id [dict get $endpoints $key]
-        if {[dict exists $new_version $id] && [dict get $new_version $id] ne $id} {
-          dict set endpoints $key [dict get $new_version $id]
-          lappend trial_edits [list swap $key [dict get $new_version $id]]
-        }
-      }
-      if {![llength $trial_edits] || $clones > $max_clones} {
-        continue
-      }
-
-      # Simulate the touched gates alone
-      set words {}
-      set batch 0
-      foreach word_of $batches {
-        array unset value
-        foreach gate $trial_gates {
-          lassign $gate output function inputs
-          set arguments {}
-          foreach id $inputs {
-            if {$id eq ""} {
-              lappend arguments 0
-            } elseif {[string index $id 0] eq "r"} {
-              lappend arguments [lindex [dict get $revised_signature [string range $id 1 end]] $batch]
-            } elseif {[info exists value($id)]} {
-              lappend arguments $value($id)
-            } else {
-              lappend arguments [lindex [dict get $base_signature $id] $batch]
-            }
-          }
-          set value($output) [$function {*}$arguments]
-          dict lappend words $output $value($output)
-        }
-        incr batch
-      }
-      set simulated {}
-      foreach key $changed {
-        set id [dict get $endpoints $key]
-        if {[string index $id 0] eq "r"} {
-          set word [dict get $revised_signature [string range $id 1 end]]
-        } elseif {[dict exists $words $id]} {
-          set word [dict get $words $id]
-        } else {
-          set word [expr {$id eq "" ? [lrepeat [llength $batches] 0] : [dict get $base_signature $id]}]
-        }
-        set revised_id [dict get $revised_endpoints $key]
-        if {$word ne [expr {$revised_id eq "" ? [lrepeat [llength $batches] 0] : [dict get $revised_signature $revised_id]}]} {
-          lappend simulated $key
-        }
-      }
-      set fixed [expr {[llength $changed] - [llength $simulated]}]
-      if {$fixed <= 0 || $clones > 4 * $fixed + 4} {
-        continue
-      }
-
-      # Keep the move if the proof agrees
-      set saved $base
-      dict set base gates $gates
-      dict set base endpoints $endpoints
-      set remaining [dict keys [$prover $changed $base]]
-      if {[llength $remaining] >= [llength $changed]} {
-        set base $saved
-        continue
-      }
-      set changed $remaining
-      incr clone_count $clones
-      lappend edits {*}$trial_edits
-      dict for {output list} $words {
-        dict set base_signature $output $list
-      }
-      lassign [reach $changed] readers reach
-      set name [[odb::dbNet_getNet $::patch::block $m] getName]
-      lappend moves [list $m $n $name [llength $trial_edits] $clones $inverted]
-      puts "Moved the readers of $name with [llength $trial_edits] edits and $clones clones, [llength $changed] endpoints still differ"
-      break
-    }
-  }
-  puts "Tried $tried moves on [llength $candidates] candidate nets"
-  return [list $moves $changed]
-}
-
-proc patch::by_depth {depth left right} {
-  return [expr {[dict get $depth $left] - [dict get $depth $right]}]
-}
-
 # Readers of each base net, and the endpoints that each net reaches:
 # changed (1), unchanged (2) or both (3)
 proc patch::reach {changed} {
@@ -1127,66 +891,6 @@ proc patch::centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Create a cell and its output net in the base
-proc patch::new_cell {master_name {name ""}} {
-  variable block
-  variable cell_count
-  variable added
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name"
-  }
-  if {$name eq ""} {
-    set name eco_cell_$cell_count
-    incr cell_count
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  if {$inst eq "NULL"} {
-    error "cannot create cell $name"
-  }
-  lappend added $inst
-  return $inst
-}
-
-proc patch::new_net {{name ""}} {
-  variable block
-  variable net_count
-  if {$name eq "" || [$block findNet $name] ne "NULL"} {
-    set name eco_net_$net_count
-    incr net_count
-  }
-  return [odb::dbNet_create $block $name]
-}
-
-# Connect a base pin to the source of revised net n. A source among several
-# proved equal nets is chosen once the new cells have places.
-proc patch::connect {iterm n} {
-  variable memo
-  variable made
-  variable deferred
-  variable tie_high
-  variable tie_low
-  if {![dict exists $memo $n]} {
-    error "revised net $n is not in the proved plan"
-  }
-  set entry [dict get $memo $n]
-  switch -- [lindex $entry 0] {
-    class {
-      lappend deferred [list $iterm [lindex $entry 1]]
-    }
-    const {
-      lassign [expr {[lindex $entry 1] ? $tie_high : $tie_low}] master pin
-      set tie [new_cell $master]
-      set net [new_net]
-      [$tie findITerm $pin] connect $net
-      $iterm connect $net
-    }
-    default {
-      $iterm connect [dict get $made $n]
-    }
-  }
-}
-
 # The base pin of an endpoint
 proc patch::endpoint_pin {key} {
   variable block
@@ -1199,189 +903,6 @@ proc patch::endpoint_pin {key} {
     error "cannot patch endpoint $key"
   }
   return [$inst findITerm $pin]
-}
-
-# Connect a base pin to a model source: a base net id, a clone, or a revised
-# net of the plan
-proc patch::source_connect {iterm id clones} {
-  variable block
-  if {[string index $id 0] eq "r"} {
-    connect $iterm [string range $id 1 end]
-  } elseif {[string index $id 0] eq "c"} {
-    $iterm connect [lindex [dict get $clones $id] 1]
-  } elseif {$id eq ""} {
-    error "a moved reader of [[$iterm getInst] getName] has no source"
-  } else {
-    $iterm connect [odb::dbNet_getNet $block $id]
-  }
-}
-
-# Build the planned cells in the base and connect them, the new registers and
-# the changed endpoints. Returns the nets that lost a load.
-proc patch::build {changed} {
-  variable memo
-  variable made
-  variable deferred
-  variable block
-  variable revised
-  variable base
-  variable new_flops
-  set made {}
-  set deferred {}
-  set new_flops {}
-  set revised_block [dict get $revised block]
-
-  # Create the new registers as scan flops
-  foreach key $::patch::new_registers {
-    set original [$revised_block findInst [dict get $revised registers $key]]
-    set master [regsub {^sg13g2_} [[$original getMaster] getName] sg13g2_s]
-    set flop [new_cell $master [$original getName]]
-    set q_net [[$original findITerm Q] getNet]
-    set net [new_net [$q_net getName]]
-    [$flop findITerm Q] connect $net
-    dict set made [$q_net getId] $net
-    dict set new_flops $key $flop
-  }
-
-  # Create the copied gates and inverters
-  dict for {n entry} $memo {
-    lassign $entry kind value
-    if {$kind eq "gate"} {
-      set inst [new_cell [[$value getMaster] getName]]
-      set output [lindex [master_kind [$value getMaster]] 2 0]
-      set net [new_net]
-      [$inst findITerm $output] connect $net
-      dict set made $n $net
-      dict set copies $n [list $inst $value]
-    } elseif {$kind eq "inverse"} {
-      set inst [new_cell sg13g2_inv_1]
-      set net [new_net]
-      [$inst findITerm Y] connect $net
-      lappend deferred [list [$inst findITerm A] $value]
-      dict set made $n $net
-    }
-  }
-
-  # Wire the copied gates' inputs
-  if {[info exists copies]} {
-    dict for {n pair} $copies {
-      lassign $pair inst original
-      foreach pin [lindex [master_kind [$original getMaster]] 1] {
-        set net [[$original findITerm $pin] getNet]
-        connect [$inst findITerm $pin] [expr {$net eq "NULL" ? "" : [$net getId]}]
-      }
-    }
-  }
-
-  # Move each changed endpoint to its new source
-  set lost {}
-  set base_registers [dict get $base registers]
-  dict for {key n} $changed {
-    set iterm [endpoint_pin $key]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-      dict set lost [$old getId] $old
-      $iterm disconnect
-    }
-    connect $iterm $n
-  }
-
-  # Collect the moves. A later edit of a gate or endpoint replaces an
-  # earlier one, and a clone may be rewired or cloned again.
-  set drivers [dict get $base drivers]
-  set clone_master {}
-  set clone_output {}
-  set clone_inputs {}
-  set rewired {}
-  set swapped {}
-  foreach edit $::patch::edits {
-    switch -- [lindex $edit 0] {
-      clone {
-        lassign $edit kind clone original inputs
-        if {$original eq "inverter"} {
-          dict set clone_master $clone sg13g2_inv_1
-          dict set clone_output $clone Y
-        } elseif {[dict exists $clone_master $original]} {
-          dict set clone_master $clone [dict get $clone_master $original]
-          dict set clone_output $clone [dict get $clone_output $original]
-        } else {
-          set driver [dict get $drivers $original]
-          dict set clone_master $clone [[$driver getMaster] getName]
-          foreach iterm [$driver getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getId] == $original} {
-              dict set clone_output $clone [[$iterm getMTerm] getName]
-            }
-          }
-        }
-        dict set clone_inputs $clone $inputs
-      }
-      rewire {
-        lassign $edit kind output old new
-        if {[dict exists $clone_master $output]} {
-          dict set clone_inputs $output $new
-        } elseif {[dict exists $rewired $output]} {
-          dict set rewired $output [list [lindex [dict get $rewired $output] 0] $new]
-        } else {
-          dict set rewired $output [list $old $new]
-        }
-      }
-      swap {
-        lassign $edit kind key id
-        dict set swapped $key $id
-      }
-    }
-  }
-
-  # Create the clones, then wire them, the rewired gates and the swapped
-  # endpoints
-  set clones {}
-  dict for {clone master} $clone_master {
-    set inst [new_cell $master]
-    set net [new_net]
-    [$inst findITerm [dict get $clone_output $clone]] connect $net
-    dict set clones $clone [list $inst $net]
-  }
-  dict for {clone pair} $clones {
-    set inst [lindex $pair 0]
-    foreach pin [lindex [master_kind [$inst getMaster]] 1] id [dict get $clone_inputs $clone] {
-      source_connect [$inst findITerm $pin] $id $clones
-    }
-  }
-  dict for {output pair} $rewired {
-    lassign $pair old new
-    set inst [dict get $drivers $output]
-    foreach pin [lindex [master_kind [$inst getMaster]] 1] before $old after $new {
-      if {$before ne $after} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set lost [$net getId] $net
-          $iterm disconnect
-        }
-        source_connect $iterm $after $clones
-      }
-    }
-  }
-  dict for {key id} $swapped {
-    set iterm [endpoint_pin $key]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set lost [$net getId] $net
-      $iterm disconnect
-    }
-    source_connect $iterm $id $clones
-  }
-
-  # Wire the new registers' data and reset
-  dict for {key flop} $new_flops {
-    set original [$revised_block findInst [dict get $revised registers $key]]
-    foreach pin {D RESET_B} {
-      set net [[$original findITerm $pin] getNet]
-      connect [$flop findITerm $pin] [expr {$net eq "NULL" ? "" : [$net getId]}]
-    }
-  }
-  return $lost
 }
 
 # Pin places of a net: its driver and up to 24 loads
@@ -1437,129 +958,6 @@ proc patch::nearest_net {x y ids} {
   return [list $best $distance]
 }
 
-# Give each new cell a place at the mean of the cells that it connects to,
-# new ones included, by repeated averaging. Extra points (a clock leaf) can
-# be given by cell.
-proc patch::spread {{extra {}}} {
-  variable added
-  variable deferred
-  variable position
-  set waiting {}
-  foreach entry $deferred {
-    lassign $entry iterm ids
-    dict lappend waiting [$iterm getInst] $ids
-  }
-  foreach inst $added {
-    if {![info exists position($inst)]} {
-      set position($inst) {}
-    }
-  }
-  for {set pass 0} {$pass < 40} {incr pass} {
-    foreach inst $added {
-      set points {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set others [$net getITerms]
-        if {[llength $others] > 25} {
-          continue
-        }
-        foreach other $others {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst} {
-            continue
-          }
-          if {$neighbour in $added} {
-            if {[llength $position($neighbour)]} {
-              lappend points $position($neighbour)
-            }
-          } else {
-            lappend points [centre $neighbour]
-          }
-        }
-      }
-      if {[dict exists $waiting $inst] && [llength $position($inst)]} {
-        lassign $position($inst) x y
-        foreach ids [dict get $waiting $inst] {
-          lassign [nearest_net $x $y $ids] id
-          lappend points [lindex [nearest $x $y $::patch::points_cache($id)] 0]
-        }
-      }
-      if {[dict exists $extra $inst]} {
-        lappend points {*}[dict get $extra $inst] {*}[dict get $extra $inst]
-      }
-      if {[llength $points]} {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach point $points {
-          set sum_x [expr {$sum_x + [lindex $point 0]}]
-          set sum_y [expr {$sum_y + [lindex $point 1]}]
-        }
-        set position($inst) [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-      }
-    }
-  }
-  foreach inst $added {
-    if {![llength $position($inst)]} {
-      error "new cell [$inst getName] connects to nothing placed"
-    }
-  }
-}
-
-# Put the new cells at their places, ready for legalization
-proc patch::set_places {} {
-  variable added
-  variable position
-  foreach inst $added {
-    lassign $position($inst) x y
-    set master [$inst getMaster]
-    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Connect each waiting pin to the nearest of its proved equal nets
-proc patch::connect_deferred {} {
-  variable deferred
-  variable block
-  set far 0
-  foreach entry $deferred {
-    lassign $entry iterm ids
-    lassign [centre [$iterm getInst]] x y
-    lassign [nearest_net $x $y $ids] id distance
-    $iterm connect [odb::dbNet_getNet $block $id]
-  }
-  set deferred {}
-}
-
-# Leaf nets below a clock source: nets that clock a flop, with their driver
-proc patch::clock_leaves {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_buf_[0-9]+$} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[string match sg13g2_sdf* $master]} {
-        set flops 1
-      }
-    }
-    if {$flops} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 # Pin count of a net's loads
 proc patch::load_count {net} {
   set count 0
@@ -1579,115 +977,6 @@ proc patch::driver {net} {
     }
   }
   return NULL
-}
-
-# Choose for each new flop the nearest leaf of its clock that has a spare
-# sink within the fanout limit. Returns extra places for spreading.
-proc patch::choose_leaves {max_fanout} {
-  variable new_flops
-  variable revised
-  variable block
-  variable position
-  variable leaf_of
-  set revised_variables [dict get $revised variables]
-  set taken {}
-  set extra {}
-  dict for {key flop} $new_flops {
-    set original [[dict get $revised block] findInst [dict get $revised registers $key]]
-    set clock [dict get $revised_variables [[[$original findITerm CLK] getNet] getId]]
-    if {[regexp {^port:(.*)$} $clock match port]} {
-      set source [[$block findBTerm $port] getNet]
-    } elseif {[regexp {^pin:(.*)/([^/]+)$} $clock match name pin]} {
-      set source [[$block findInst $name] findITerm $pin]
-      set source [$source getNet]
-    } else {
-      error "cannot trace the clock $clock of $key"
-    }
-    lassign $position($flop) x y
-    set best NULL
-    set distance 0
-    foreach leaf [clock_leaves $source] {
-      set count [expr {[load_count $leaf] + [lookup $taken [$leaf getId] 0]}]
-      if {$count >= $max_fanout} {
-        continue
-      }
-      set buffer [driver $leaf]
-      lassign [centre $buffer] bx by
-      set d [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "NULL" || $d < $distance} {
-        set best $leaf
-        set distance $d
-      }
-    }
-    if {$best eq "NULL"} {
-      error "no leaf of [$source getName] has a spare sink for $key"
-    }
-    dict incr taken [$best getId]
-    dict set leaf_of $flop $best
-    dict set extra $flop [list [centre [driver $best]]]
-  }
-  return $extra
-}
-
-# Hang the new flops on their leaves
-proc patch::connect_leaves {} {
-  variable leaf_of
-  dict for {flop leaf} $leaf_of {
-    [$flop findITerm CLK] connect $leaf
-  }
-}
-
-# Remove cells left without loads, from the nets that lost one back through
-# their fan-in. Antenna diodes on a removed net go with it. Returns the
-# removed cell names and the nets that lost a load and keep a wire.
-proc patch::sweep {lost} {
-  variable block
-  set removed {}
-  set touched {}
-  set pending [dict values $lost]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[catch {$net getName}] || [odb::dbNet_getNet $block [$net getId]] ne $net} {
-      continue
-    }
-    set loads 0
-    set diodes {}
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        lappend diodes $inst
-      } else {
-        incr loads
-      }
-    }
-    if {$loads || [llength [$net getBTerms]]} {
-      dict set touched [$net getName] 1
-      continue
-    }
-    if {$driver eq "NULL" || [lindex [master_kind [$driver getMaster]] 0] ne "gate"} {
-      dict set touched [$net getName] 1
-      continue
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      set input [$iterm getNet]
-      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
-        lappend inputs $input
-      }
-    }
-    lappend removed [$driver getName] {*}[lmap diode $diodes {$diode getName}]
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-    }
-    odb::dbInst_destroy $driver
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
-    lappend pending {*}$inputs
-  }
-  return [list $removed [dict keys $touched]]
 }
 
 # Trace a clock pin back to its port through buffers, inverters and clock
@@ -1747,48 +1036,6 @@ proc patch::next_link {net} {
     }
   }
   return NULL
-}
-
-# Stitch each new flop into the chain of its clock right after the nearest
-# scan flop, taking that flop's scan enable
-proc patch::stitch {} {
-  variable new_flops
-  variable block
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $inst ni [dict values $new_flops]} {
-      lappend flops $inst
-    }
-  }
-  set links {}
-  dict for {key flop} $new_flops {
-    set port [clock_port [$flop findITerm CLK]]
-    lassign [centre $flop] x y
-    set previous NULL
-    set distance 0
-    foreach inst $flops {
-      lassign [centre $inst] fx fy
-      set d [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {($previous eq "NULL" || $d < $distance) && [clock_port [$inst findITerm CLK]] eq $port} {
-        set previous $inst
-        set distance $d
-      }
-    }
-    if {$previous eq "NULL"} {
-      error "no scan flop on $port near [$flop getName]"
-    }
-    set next [next_link [[$previous findITerm Q] getNet]]
-    if {$next eq "NULL"} {
-      error "[$previous getName] leads to no scan input"
-    }
-    set net [$next getNet]
-    $next disconnect
-    [$flop findITerm SCD] connect $net
-    $next connect [[$flop findITerm Q] getNet]
-    [$flop findITerm SCE] connect [[$previous findITerm SCE] getNet]
-    lappend links [list [$flop getName] [$previous getName] [[$next getInst] getName] [expr {$distance / double([$block getDefUnits])}]]
-  }
-  return $links
 }
 
 # Walk every chain from its scan input and write the chain list in the form
@@ -1946,37 +1193,6 @@ proc patch::size_in_place {passes margin} {
   foreach inst $untouchable {
     $inst setDoNotTouch 0
   }
-}
-
-# Route nets that the incremental route left without a wire. They are taken
-# only as new nets, so their pins move to a new net that gets the old name.
-proc patch::route_open_nets {} {
-  set block [ord::get_db_block]
-  set open_nets [open_nets]
-  if {![llength $open_nets]} {
-    return
-  }
-  puts "Routing [llength $open_nets] nets that have no wire"
-  remove_fillers
-  global_route -start_incremental
-  set moved {}
-  foreach name $open_nets {
-    set net [$block findNet $name]
-    set new [odb::dbNet_create $block "${name}_open"]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $new
-    }
-    odb::dbNet_destroy $net
-    lappend moved $new $name
-  }
-  global_route -end_incremental
-  foreach {net name} $moved {
-    $net rename $name
-  }
-  detailed_route -output_drc $::drc_report -verbose 1 -min_access_points $::access_points
-  filler_placement $::fill_cells
-  connect_supplies
 }
 
 # Functions of the gates that the patch adds to either model
@@ -2699,12 +1915,61 @@ proc patch::map_patch {blif liberty work prefix goal} {
     set out $work/${prefix}mapped$index.blif
     exec yosys-abc -c "read_lib -w $liberty; read_blif $blif; $script; write_blif $out" > $work/${prefix}map$index.log 2>@1
     set result [read_mapped $out $prefix]
-    if {![llength $best] || [llength [lindex $result 0]] < [llength [lindex $best 0]]} {
+    set cost [list [llength [lindex $result 0]]]
+    if {$goal ne "area"} {
+      set cost [list [mapped_depth [lindex $result 0]] {*}$cost]
+    }
+    if {![llength $best] || [cost_less $cost $best_cost]} {
       set best $result
+      set best_cost $cost
     }
     incr index
   }
   return $best
+}
+
+proc patch::cost_less {cost other} {
+  foreach value $cost reference $other {
+    if {$value != $reference} {
+      return [expr {$value < $reference}]
+    }
+  }
+  return 0
+}
+
+# Logic levels of a mapped netlist, from its inputs to its deepest output
+proc patch::mapped_depth {gates} {
+  set driver {}
+  foreach gate $gates {
+    set pins [lindex $gate 1]
+    dict set driver [dict get $pins [expr {[dict exists $pins Y] ? "Y" : "X"}]] $pins
+  }
+  set levels {}
+  set deepest 0
+  foreach name [dict keys $driver] {
+    set deepest [expr {max($deepest, [net_level $name $driver levels])}]
+  }
+  return $deepest
+}
+
+proc patch::net_level {name driver levels_name} {
+  upvar 1 $levels_name levels
+  if {[dict exists $levels $name]} {
+    return [dict get $levels $name]
+  }
+  if {![dict exists $driver $name]} {
+    return 0
+  }
+  set pins [dict get $driver $name]
+  set output [expr {[dict exists $pins Y] ? "Y" : "X"}]
+  set level 0
+  dict for {pin input} $pins {
+    if {$pin ne $output} {
+      set level [expr {max($level, [net_level $input $driver levels])}]
+    }
+  }
+  dict set levels $name [incr level]
+  return $level
 }
 
 proc patch::read_mapped {path prefix} {
