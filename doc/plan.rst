@@ -805,6 +805,14 @@ its value (D from Q).
 The two power goals (13 mW for the clock network, 68 mW in all) keep that
 margin over release 1.1 (11.51 and 65.64 mW).
 
+The defect-hold revision made in metal alone on these spares still misses
+setup, so release 1.2 delivers the revision made by an ECO that adds and
+moves cells, and builds the metal-only one beside it. Its hold counter must
+reach ``writeback_allowed``, which has 0.36 ns of slack in the base, from
+spare flops 150 to 185 um away, because the groups nearest the table
+manager's save logic hold two flops each. A group with flops beside that
+logic would close it, and changes the base.
+
 Defect-hold revision
 --------------------
 
@@ -816,15 +824,7 @@ pipeline and into ``writeback_allowed``. Because the hold is taken at the input
 stage, it covers the samples that arrive during it, which reach the level
 update 17 cycles later. The base revision already carries the inhibit and
 paces the save on ``writeback_allowed``, so the revision only drives them from
-the counter. The change is a scripted ECO on the routed database.
-
-The delivered revision is made by an ECO that adds and moves cells, as in
-releases 1.0 and 1.1. The clock tree keeps free sinks on the leaves of the
-input stage registers and the register file (see Clock tree), so that the
-new flops join existing leaves within the kit's fanout limit of 8. The same
-revision is also built in metal alone on the spare cells (see Spare cells),
-and that build still misses setup. Its hold counter must reach
-``writeback_allowed``, which has 0.36 ns of slack in the base, from spare
-flops 150 to 185 um away, since the nearest groups hold two flops each. The
-way to close it is a group with flops beside the table manager's save logic,
-which changes the base.
+the counter. The clock tree keeps free sinks on the leaves of the input
+stage registers and the register file (see Clock tree), so that
+the new flops join existing leaves within the kit's fanout limit of 8. The change is a scripted
+ECO on the routed database.

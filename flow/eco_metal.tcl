@@ -131,59 +131,6 @@ foreach move $moves {
   }
   lappend guards [list $output $function $names]
 }
-
-# Fold each guard into the plain gate that it feeds, so that both map as one
-# (a guarded nand2 becomes an o21ai) and the gate's readers move to the
-# result. The guard otherwise adds its levels in front of the gate, on paths
-# with little slack. The gate stays in place with its output open. A gate
-# with two guarded pins is left as it is.
-set guarded_count {}
-foreach move $moves {
-  foreach entry [lindex $move 5] {
-    dict incr guarded_count [[lindex $entry 0] getName]
-  }
-}
-set folded_guards {}
-set guard_loads {}
-set folds {}
-foreach guard $guards move $moves {
-  lassign $guard output function names
-  foreach entry [lindex $move 5] {
-    lassign $entry inst pin
-    set master [$inst getMaster]
-    lassign [patch::master_kind $master] kind inputs outputs
-    set net [expr {$kind eq "gate" && [llength $outputs] == 1 ? [[$inst findITerm [lindex $outputs 0]] getNet] : "NULL"}]
-    set others {}
-    foreach input $inputs {
-      set input_net [[$inst findITerm $input] getNet]
-      if {$input ne $pin} {
-        lappend others [expr {$input_net eq "NULL" ? "" : "b[$input_net getId]"}]
-      }
-    }
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [dict get $guarded_count [$inst getName]] > 1 || "" in $others} {
-      dict lappend guard_loads $output $entry
-      continue
-    }
-    set name fold_[llength $folds]
-    proc ::patch::f::$name {args} [format {
-      set guarded [::patch::f::%s {*}[lrange $args %d end]]
-      return [::patch::f::%s__%s {*}[linsert [lrange $args 0 %d] %d $guarded]]
-    } $function [llength $others] [$master getName] [lindex $outputs 0] [expr {[llength $others] - 1}] \
-      [lsearch $inputs $pin]]
-    lappend folded_guards [list $name $name [concat $others $names]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict lappend guard_loads $name [list [$iterm getInst] [[$iterm getMTerm] getName]]
-      }
-    }
-    lappend folds "[$inst getName] ([$master getName]) at $pin"
-  }
-  if {[dict exists $guard_loads $output]} {
-    lappend folded_guards $guard
-  }
-}
-set guards $folded_guards
-puts "Folded [llength $folds] guards into the gates that they feed: [join $folds {, }]"
 dict for {key data} $register_data {
   set flop [$revised_block findInst [dict get $patch::revised registers $key]]
   lappend roots $data [[[$flop findITerm RESET_B] getNet] getId]
@@ -311,7 +258,12 @@ proc resolve_alias {name} {
 }
 
 # List the base loads of each output
-set output_loads $guard_loads
+set output_loads {}
+foreach move $moves {
+  foreach entry [lindex $move 5] {
+    dict lappend output_loads [lindex $move 3] $entry
+  }
+}
 dict for {key n} $remaining {
   set iterm [patch::endpoint_pin $key]
   dict lappend output_loads n$n [list [$iterm getInst] [[$iterm getMTerm] getName]]
@@ -386,6 +338,58 @@ proc name_sources {name} {
   return $points
 }
 set patch::added {}
+
+# Assign the new registers to spare flops near the base pins that their
+# outputs reach through the patch, since those paths are short and end in
+# base logic with little slack. A register whose output reaches no base pin
+# goes near the drivers of its data cone.
+set register_flops {}
+set flop_of_name {}
+dict for {key data} $register_data {
+  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
+  set q [[[$flop findITerm Q] getNet] getId]
+  set points {}
+  set pending [list n$q]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach reader [patch::lookup $read_by $name {}] {
+      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
+      lappend pending [dict get $pins $output_pin]
+    }
+    foreach entry [patch::lookup $output_loads $name {}] {
+      lappend points [patch::centre [lindex $entry 0]]
+    }
+  }
+  set pending [expr {[llength $points] ? {} : [list n$data]}]
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set name [resolve_alias $name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $driven_by $name]} {
+      lassign [lindex $cells [dict get $driven_by $name]] master pins output_pin
+      dict for {pin input} $pins {
+        if {$pin ne $output_pin} {
+          lappend pending $input
+        }
+      }
+    } else {
+      lappend points {*}[name_sources $name]
+    }
+  }
+  lassign [median $points] x y
+  set spare [take_spare sg13g2_sdfrbpq_1 $x $y]
+  dict set register_flops $key $spare
+  dict set flop_of_name n$q $spare
+  dict set patch::register_alias [$spare getName] $key
+}
 
 # Assign the gates to spares
 set position {}
@@ -465,63 +469,6 @@ for {set index 0} {$index < $guard_cells} {incr index} {
   dict set assigned $index $spare
   dict set position $index [patch::centre $spare]
 }
-# Assign the new registers to spare flops. A register that a guard reads
-# goes by the guard's gates, which lie by the guarded readers, since that
-# path ends in base logic with little slack. Any other goes near the base
-# pins that its output reaches, or near the drivers of its data cone.
-set register_flops {}
-set flop_of_name {}
-dict for {key data} $register_data {
-  set flop [$revised_block findInst [dict get $patch::revised registers $key]]
-  set q [[[$flop findITerm Q] getNet] getId]
-  set points {}
-  foreach reader [patch::lookup $read_by n$q {}] {
-    if {[dict exists $assigned [lindex $reader 0]]} {
-      lappend points [patch::centre [dict get $assigned [lindex $reader 0]]]
-    }
-  }
-  set pending [expr {[llength $points] ? {} : [list n$q]}]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    foreach reader [patch::lookup $read_by $name {}] {
-      lassign [lindex $cells [lindex $reader 0]] master pins output_pin
-      lappend pending [dict get $pins $output_pin]
-    }
-    foreach entry [patch::lookup $output_loads $name {}] {
-      lappend points [patch::centre [lindex $entry 0]]
-    }
-  }
-  set pending [expr {[llength $points] ? {} : [list n$data]}]
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    set name [resolve_alias $name]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    if {[dict exists $driven_by $name]} {
-      lassign [lindex $cells [dict get $driven_by $name]] master pins output_pin
-      dict for {pin input} $pins {
-        if {$pin ne $output_pin} {
-          lappend pending $input
-        }
-      }
-    } else {
-      lappend points {*}[name_sources $name]
-    }
-  }
-  lassign [median $points] x y
-  set spare [take_spare sg13g2_sdfrbpq_1 $x $y]
-  dict set register_flops $key $spare
-  dict set flop_of_name n$q $spare
-  dict set patch::register_alias [$spare getName] $key
-}
-
 settle 30
 for {set index $guard_cells} {$index < [llength $cells]} {incr index} {
   lassign [lindex $cells $index] master
@@ -843,10 +790,6 @@ puts $file "\nSignals whose readers on the changed side take a guarded copy"
 foreach move $moves {
   lassign $move name description function output pins
   puts $file "  $name, $description, at [join $pins {, }]"
-}
-puts $file "\nGuards folded into the gates that they feed, whose readers take the result"
-foreach fold $folds {
-  puts $file "  $fold"
 }
 puts $file "\nEndpoints patched one by one"
 foreach key [lsort [dict keys $remaining]] {

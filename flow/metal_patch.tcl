@@ -1915,61 +1915,12 @@ proc patch::map_patch {blif liberty work prefix goal} {
     set out $work/${prefix}mapped$index.blif
     exec yosys-abc -c "read_lib -w $liberty; read_blif $blif; $script; write_blif $out" > $work/${prefix}map$index.log 2>@1
     set result [read_mapped $out $prefix]
-    set cost [list [llength [lindex $result 0]]]
-    if {$goal ne "area"} {
-      set cost [list [mapped_depth [lindex $result 0]] {*}$cost]
-    }
-    if {![llength $best] || [cost_less $cost $best_cost]} {
+    if {![llength $best] || [llength [lindex $result 0]] < [llength [lindex $best 0]]} {
       set best $result
-      set best_cost $cost
     }
     incr index
   }
   return $best
-}
-
-proc patch::cost_less {cost other} {
-  foreach value $cost reference $other {
-    if {$value != $reference} {
-      return [expr {$value < $reference}]
-    }
-  }
-  return 0
-}
-
-# Logic levels of a mapped netlist, from its inputs to its deepest output
-proc patch::mapped_depth {gates} {
-  set driver {}
-  foreach gate $gates {
-    set pins [lindex $gate 1]
-    dict set driver [dict get $pins [expr {[dict exists $pins Y] ? "Y" : "X"}]] $pins
-  }
-  set levels {}
-  set deepest 0
-  foreach name [dict keys $driver] {
-    set deepest [expr {max($deepest, [net_level $name $driver levels])}]
-  }
-  return $deepest
-}
-
-proc patch::net_level {name driver levels_name} {
-  upvar 1 $levels_name levels
-  if {[dict exists $levels $name]} {
-    return [dict get $levels $name]
-  }
-  if {![dict exists $driver $name]} {
-    return 0
-  }
-  set pins [dict get $driver $name]
-  set output [expr {[dict exists $pins Y] ? "Y" : "X"}]
-  set level 0
-  dict for {pin input} $pins {
-    if {$pin ne $output} {
-      set level [expr {max($level, [net_level $input $driver levels])}]
-    }
-  }
-  dict set levels $name [incr level]
-  return $level
 }
 
 proc patch::read_mapped {path prefix} {
