@@ -425,7 +425,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory route-check BUILD=$(METAL_BUILD) || failed="$$failed route-check-metal"; \
 	$(SIGNOFF) run signoff/rdc_eco_metal.toml -D eco=$(METAL_BUILD) -D source=$(ECO_BUILD) -D base=$(BUILD) \
-	  -j $(METAL_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/rdc_eco_metal & metal_signoff=$$!; \
+	  -j $(METAL_SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/rdc_eco_metal & metal_signoff=$$!; \
 	wait $$base_signoff || failed="$$failed signoff"; \
 	$(SIGNOFF) run signoff/rdc_eco.toml -D eco=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_THREADS) --record \
 	  --out $(SIGNOFF_OUT)/rdc_eco || failed="$$failed signoff-eco"; \
