@@ -137,11 +137,13 @@ foreach inst $new_flops {
     lappend problems "[$inst getName] is on $name, which is no leaf of the base tree"
   }
 }
+# Antenna diodes on a clock net are no loads of its driver's fanout
+set diode sg13g2_antennanp
 set largest 0
 dict for {name net} [clock_nets $eco] {
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode} {
       incr loads
     }
   }
