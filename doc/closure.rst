@@ -14,35 +14,36 @@ database.
 Results
 -------
 
-The figures of both revisions come from run r27 (release 1.1), one
-``make signoff`` at commit 747d0b5 in a fresh clone with an empty build
+The figures of both revisions come from run r30 (release 1.2), one
+``make signoff`` at commit 5415a30 in a fresh clone with an empty build
 folder, and its recorded sign-off runs, which both gave SIGNOFF PASS
-(:doc:`../runs/r27_release`). Release 1.0 (run r17, commit ca0dd70) is
-recorded in :doc:`../runs/r17_release`.
+(:doc:`../runs/r30_release`). Release 1.1 (run r27, commit 747d0b5) and
+release 1.0 (run r17, commit ca0dd70) are recorded in
+:doc:`../runs/r27_release` and :doc:`../runs/r17_release`.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - required
-     - base, run r27
-     - defect hold, run r27
+     - base, run r30
+     - defect hold, run r30
    * - setup, func, slow / typical / fast
      - slack >= 0 at 7.04 ns
-     - +0.140 / +2.330 / +2.969 ns
-     - +0.112 / +2.321 / +2.966 ns
+     - +0.100 / +2.292 / +2.953 ns
+     - +0.028 / +2.301 / +2.957 ns
    * - hold, func, slow / typical / fast
      - slack >= 0
-     - +0.136 / +0.074 / +0.022 ns
-     - +0.134 / +0.073 / +0.026 ns
+     - +0.123 / +0.068 / +0.033 ns
+     - +0.121 / +0.067 / +0.033 ns
    * - setup, shift, slow / typical / fast
      - slack >= 0 at 50 ns
-     - +2.132 / +4.137 / +5.269 ns
-     - +2.079 / +4.107 / +5.253 ns
+     - +1.828 / +3.903 / +5.097 ns
+     - +1.805 / +3.889 / +5.089 ns
    * - hold, shift, slow / typical / fast
      - slack >= 0
-     - +0.136 / +0.074 / +0.022 ns
-     - +0.134 / +0.073 / +0.026 ns
+     - +0.123 / +0.068 / +0.033 ns
+     - +0.121 / +0.067 / +0.033 ns
    * - ring clock
      - 40 ns
      - met in both modes
@@ -57,28 +58,28 @@ recorded in :doc:`../runs/r17_release`.
      - none, 0
    * - static IR drop
      - 3% per rail
-     - 0.177% at the SoC feed points
-     - 0.177%
+     - 0.152% at the SoC feed points
+     - 0.152%
    * - power, typical, workload
      - at most 68 mW (goal)
-     - 65.64 mW
-     - 65.72 mW
+     - 66.91 mW
+     - 66.99 mW
    * - clock network power, typical, workload
      - at most 13 mW (goal)
-     - 11.51 mW
-     - 11.53 mW
+     - 12.15 mW
+     - 12.17 mW
    * - slew, capacitance, fanout
      - Liberty limits
-     - none over; worst SRAM load 6.906 fF
+     - none over, and none over the flow's 0.8 ns slew
      - none over
    * - clock latency and skew at slow, port skew, slew at typical
      - port skew 0.5 ns, slew 150 ps
-     - 1.63 ns, 0.56 ns, 0.21 ns, 97 ps
-     - 1.61 ns, 0.54 ns, 0.21 ns, 95 ps
-   * - latest register arrival of ``clk`` and its spread at slow (route check)
+     - 1.63 ns, 0.46 ns, 0.10 ns, 92 ps
+     - 1.61 ns, 0.43 ns, 0.11 ns, 92 ps
+   * - latest register arrival of ``clk`` and its spread at slow (route check, 1.12 times the capacitance)
      - 2.2 ns and 0.6 ns (doc/plan.rst)
-     - 1.799 ns and 0.517 ns
-     - 1.773 ns and 0.495 ns
+     - 1.835 ns and 0.464 ns
+     - 1.797 ns and 0.433 ns
    * - throughput
      - 284 Mb/s
      - 284.09 Mb/s (bench ``workload``)
@@ -101,19 +102,23 @@ recorded in :doc:`../runs/r17_release`.
      - the base's (frozen)
    * - size
      - about 32,000 cells
-     - 41,670 synthesized, 52,314 placed
-     - 41,549 synthesized, 52,528 placed
+     - 41,670 synthesized, 53,507 placed (1,202 of them spares)
+     - 41,549 synthesized, 53,717 placed
+   * - starting utilization
+     - 52% within one point
+     - 52.56% with spares, 51.90% without
+     - the base's
    * - cell area after routing
-     -  
-     - 782,954 um2, 55.3% of the core
-     - 785,784 um2, 55.4%
+     -
+     - 799,508 um2, 55.9% of the core
+     - 802,172 um2, 56.0%
    * - ECO cells moved, added
      - at most 2% moved; goal of 350 added
-     -  
-     - 18 moved (0.034%), 243 added
+     -
+     - 15 moved (0.028%), 246 added
    * - frozen pins, outline, placement, clock tree
      - unchanged
-     -  
+     -
      - unchanged
    * - equivalence to the RTL (equiv, rtl)
      - proved
@@ -127,6 +132,40 @@ recorded in :doc:`../runs/r17_release`.
      - pass
      - all 12 chains shift; no control output unknown
      - all 12 chains shift; no control output unknown
+   * - own check
+     - what it measures
+     - command
+   * - ---
+     - ---
+     - ---
+   * - ``scripts/check_floorplan.tcl``
+     - starting utilization with and without spares, aspect ratio and long edge, pin edges and the south pin order, and the spare plan: groups by region and place, the loads of every tie, each spare flop's clock leaf, reset and chain
+     - ``make place``, and ``make floorplan-check-faults`` on the planted faults of ``tests/cases/spare_faults.tcl``
+   * - ``scripts/xprop_check.sh``
+     - four-state Icarus simulation of the synthesized netlist: no control output unknown after reset
+     - ``make xprop``, and ``make eco-xprop`` for the revision
+   * - ``scripts/scan_shift_check.sh``
+     - a pattern shifted through every stitched chain
+     - ``make scan-check``
+   * - ``scripts/check_route.tcl``
+     - global-route overflow in the channels between SRAMs, router markers at SRAM pins, the latest register arrival of ``clk`` and its spread at slow against the targets of doc/plan.rst
+     - ``make route-check``
+   * - ``scripts/power_sources.py --check``
+     - the IR run's feed points against the routed TopMetal1 straps
+     - ``make power-check``
+   * - ``scripts/check_liberty.py``
+     - every port of each Liberty view but the clocks has its timing arcs, the test inputs setup and hold
+     - ``make views``
+   * - ``scripts/pin_table.py``
+     - every signal pin of the routed DEF on exactly one die edge, written as the pin order table
+     - ``make pin-table``, and ``make pin-table-test`` on its own cases
+   * - ``scripts/check_eco.tcl``
+     - the revision against the base: clock tree cells and places, the new flops (used spare flops included) on existing leaves within the fanout of 8, macros, the supply wiring shape by shape on every layer, every flop on a scan chain
+     - ``make eco-check`` and ``make eco-metal-check``, and ``make eco-check-faults`` and ``make eco-metal-faults`` on the planted faults of ``tests/cases/eco_faults.tcl``
+
+The revision in metal alone gave SIGNOFF OPEN in the same run: setup
+-0.586 ns at slow, 7 antenna nets and one net at a fanout of 16, with
+every other check passed (:doc:`../runs/r29_metal`).
 
 
 Flow
@@ -188,26 +227,32 @@ setup are repaired on the extracted parasitics, with the base's flops held
 while sizing, because the frozen placement lets none of them move. What
 still misses is then sized in place on the extracted repair, as in the
 base's last stage. The clock tree is frozen, so the revision takes no
-useful skew of its own.
+useful skew of its own. The spare flops of the base have no twin in the
+revised netlist, so the register match leaves them out.
+
+The same revision is also made in metal alone on the spare cells
+(:doc:`../eco/README`, :doc:`../runs/r29_metal`). The patch finder guards the
+changed readers of a signal pin by pin, maps the guards and the new logic
+onto the spare types with ABC, wires free spares near their pins, and
+routes only the touched nets. It is proved equal to the revised RTL and
+passes the frozen check with no cell added, moved or resized, but misses
+setup on ``writeback_allowed``, so it is built beside the delivered
+revision.
 
 Open items
 ----------
 
-Release 1.1 meets every target and both power goals (:doc:`../runs/r27_release`).
-What stays open:
+Release 1.2 meets every target and both power goals with the spare cells in
+the base (:doc:`../runs/r30_release`). What stays open:
 
-- The flow's own slew target of 0.8 ns is exceeded at 3 pins, 0.80 to
-  0.83 ns, within the kit's limit of 2.5 ns. Their drivers, two
-  ``sg13g2_a22oi_1`` and an ``sg13g2_nand3_1``, come in no larger size in
-  the kit, so the last stage can't size them up, and a buffer on their
-  loads would change the netlist.
-- The route check extracts both corners at nominal RC, so its slow arrivals
-  read 0.03 to 0.08 ns earlier than the flow's report at 1.12 times the
-  capacitance, which sign-off also uses. Both meet the targets.
-- The Metal2 patch of ``flow/drc_patch.txt`` is tied to one net and place.
-  A change of netlist or placement makes its row stale, which stops the last
-  stage; the router's jogs of a few nm off a via's track, which caused the
-  marker, remain in 737 nets of run r25 without breaking a rule.
+- The revision in metal alone misses setup by 0.586 ns, breaks the
+  antenna ratio on 7 rerouted nets and leaves one base net at a fanout of
+  16, and these stand in ``tb/pending``. Its hold counter must reach
+  ``writeback_allowed`` (0.36 ns of slack in the base) from spare flops 150
+  to 185 um away, since the groups nearest the table manager's save logic
+  hold two flops each. A group with flops beside that logic would close it,
+  and changes the base.
+- ``flow/metal_patch.tcl`` repeats much of ``flow/patch.tcl``.
 - The Liberty views carry no power data, so doc/integration.rst gives the
   measured power by mode and corner. The capture cycle of scan is not timed
   at speed.
@@ -221,6 +266,11 @@ What stays open:
   synthesis merges (``u_rex.row`` bits and ``decode_*_buffer``) made the
   check prove both, but left ``u_chan_b.acs_dec[13]`` undecided instead and
   would change the netlist, so it was not taken.
+
+Found in the review of release 1.1 and fixed: the Metal2 jogs are removed at
+their cause (one access point per pin), the three slow pins are buffered,
+the route check extracts at sign-off's RC scale, and the clock-tree-stage
+power of run r27 is no longer given.
 
 Found in the review of release 1.0 and fixed: the route check holds the
 arrivals of ``clk`` to the plan's targets and fails release 1.0; the

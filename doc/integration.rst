@@ -8,10 +8,9 @@ TopMetal1 straps. You place it as a macro, connect both heads' front end and
 formatter at the south edge, the register ring and the test controller at the
 west edge, and run your TopMetal2 supply grid across it. The ports and
 registers are specified in :doc:`interface` and the function in :doc:`plan`.
-The block delivered is release 1.1 (run r27, commit 747d0b5). The power,
-the clock arrival, the test ports' arcs and the scan chain lengths on this
-page are that run's. The pin order comes from run r15, whose pins are the
-same.
+The block delivered is release 1.2 (run r30). The power, the clock
+arrival, the test ports' arcs and the scan chain lengths on this page are
+that run's. The pin order comes from run r15, whose pins are the same.
 
 What you provide
 ----------------
@@ -57,7 +56,7 @@ their release needs no timing relation to either clock in functional use.
 The port budgets below are those of ``constraints/rdc.sdc``. Each external
 delay counts from the mean arrival of the port's clock at the block's
 registers, not from the clock pin. At the slow corner a rising edge of
-``clk`` reaches the registers 1.26 to 1.83 ns after the pin, as the clock
+``clk`` reaches the registers 1.32 to 1.78 ns after the pin, as the clock
 pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in the Liberty
 views give.
 
@@ -109,7 +108,7 @@ Power
 
 The Liberty views hold no power data, so take the block's power from the
 table below. It was measured by ``scripts/power_modes.tcl`` on the base's
-final database of run r27 (commit 747d0b5), with each corner's own cells, SRAM
+final database of run r30 (release 1.2), with each corner's own cells, SRAM
 views and parasitics. In functional use ``clk`` runs at 7.04 ns and
 ``ring_clk`` at 40 ns, with the switching activity of sign-off's gate-level
 simulation of the workload bench, which decodes both heads at full rate. The
@@ -131,55 +130,55 @@ glitch power is not included.
      - leakage (mW)
    * - func
      - slow
-     - 54.84
-     - 9.42
-     - 26.69
-     - 14.62
+     - 55.89
+     - 9.95
+     - 27.29
+     - 14.54
      - 4.11
      - 0.052
    * - func
      - typ
-     - 65.64
-     - 11.51
-     - 31.36
-     - 17.86
+     - 66.91
+     - 12.15
+     - 32.09
+     - 17.76
      - 4.90
      - 0.011
    * - func
      - fast
-     - 79.99
-     - 13.93
-     - 38.03
-     - 21.70
+     - 81.52
+     - 14.69
+     - 38.92
+     - 21.58
      - 6.34
-     - 0.025
+     - 0.026
    * - shift
      - slow
-     - 23.01
-     - 2.38
-     - 9.68
-     - 9.32
+     - 23.25
+     - 2.47
+     - 9.83
+     - 9.33
      - 1.63
      - 0.052
    * - shift
      - typ
-     - 27.37
-     - 2.89
-     - 11.13
-     - 11.38
+     - 27.65
+     - 2.99
+     - 11.30
+     - 11.39
      - 1.96
      - 0.011
    * - shift
      - fast
-     - 33.45
-     - 3.48
-     - 13.54
+     - 33.78
+     - 3.60
+     - 13.75
      - 13.84
      - 2.59
      - 0.026
 
 The clock network is every buffer and clock gate whose output carries a
-clock, and the registers are the 5,482 scan flops. The total is the sum of
+clock, and the registers are the 5,592 scan flops, the 110 spare flops among them. The total is the sum of
 the clock network, registers, other logic and SRAMs, and each of these
 includes its own leakage. The slow and fast parasitics are the flow's
 extraction, with capacitance scaled by 1.12 and 0.88, and the typical
@@ -202,7 +201,7 @@ activity of its sign-off run:
 
 .. code-block:: shell
 
-   POWER_RUN=r27 POWER_ODB=build/rdc/final.odb \
+   POWER_RUN=r30 POWER_ODB=build/rdc/final.odb \
      POWER_SPEF_SLOW=build/rdc/final_slow.spef \
      POWER_SPEF_FAST=build/rdc/final_fast.spef \
      POWER_SPEF_TYP=build/signoff/rdc/parasitics/typ_1p20V_25C.spef \
@@ -240,10 +239,10 @@ flops are on the last chain, which shifts on ``ring_clk``.
 
    * - chains
      - clock
-     - flops per chain (r27)
+     - flops per chain (r30)
    * - 0 to 10
      - ``clk``
-     - 484 or 485
+     - 494 or 495
    * - 11
      - ``ring_clk``
      - 152
@@ -345,7 +344,7 @@ unchecked there. ``scripts/check_liberty.py`` fails a view in which an input
 other than a clock has no setup arc, a test input has no hold arc or an output
 has no clock-to-output arc.
 
-The test ports' arcs of run r27 (release 1.1), at the slow and fast corners,
+The test ports' arcs of run r30 (release 1.2), at the slow and fast corners,
 with the clock-to-output at the smallest load (1 fF), as
 ``scripts/view_arcs.py build/rdc/views/rdc_slow.lib build/rdc/views/rdc_fast.lib``
 writes them:
@@ -360,44 +359,44 @@ writes them:
      - clock to output, slow / fast (ns)
    * - ``scan_en``
      - ``clk``
-     - 4.148 / 1.357
-     - 0.282 / 0.215
+     - 4.015 / 1.369
+     - 0.391 / 0.256
      -
    * - ``scan_en``
      - ``ring_clk``
-     - 4.216 / 1.468
-     - -1.702 / -0.556
+     - 4.870 / 1.697
+     - -1.988 / -0.651
      -
    * - ``test_mode``
      - ``clk``
-     - 3.514 / 1.175
-     - 0.196 / 0.131
+     - 3.651 / 1.288
+     - 0.224 / 0.148
      -
    * - ``test_mode``
      - ``ring_clk``
-     - 4.264 / 1.557
-     - -0.822 / -0.316
+     - 3.479 / 1.268
+     - -0.801 / -0.311
      -
    * - ``scan_in[0]`` to ``scan_in[10]``, worst
      - ``clk``
-     - -0.516 / -0.258
-     - 1.204 / 0.541
+     - -0.361 / -0.209
+     - 0.708 / 0.316
      -
    * - ``scan_in[11]``
      - ``ring_clk``
-     - -0.195 / -0.090
-     - 0.304 / 0.129
+     - -0.189 / -0.082
+     - 0.299 / 0.121
      -
    * - ``scan_out[0]`` to ``scan_out[10]``, worst
      - ``clk``
      -
      -
-     - 2.668 / 1.139
+     - 2.791 / 1.121
    * - ``scan_out[11]``
      - ``ring_clk``
      -
      -
-     - 1.536 / 0.597
+     - 1.659 / 0.647
 
 Revisions
 ---------

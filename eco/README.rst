@@ -8,6 +8,14 @@ cycles after a defect, set by ``CTRL[11:8]``, and is made from the base by
 ``defect_hold.patch`` in this folder. With the field at its reset value 0 the
 revision behaves exactly as the base.
 
+The delivered revision is made by ``flow/eco_hold.tcl`` (``make eco-hold``),
+an ECO that adds, removes and moves cells on the base's routed database and
+is signed off by ``signoff/rdc_eco.toml``. The same revision is also made in
+Metal1 to Metal5 alone on the base's spare cells by ``flow/eco_metal.tcl``
+(``make eco-metal``, ``signoff/rdc_eco_metal.toml``), which is proved equal to
+the revised RTL and changes no cell, but still misses setup
+(``runs/r29_metal.rst``). Both are described below.
+
 The patch is a ``git diff`` against the base and changes these files:
 
 .. list-table::

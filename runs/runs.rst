@@ -210,6 +210,36 @@ this table.
      - 0 markers, LVS clean; SIGNOFF PASS
      - 41,670 synthesized, 52,314 placed
      - 782,954
+   * - :doc:`r28_spares`
+     - build folder at 8e4f62a's flow (run r28)
+     - base with 53 spare groups to GDS, full sign-off of the base
+     - +0.100
+     - 0
+     - +0.033 fast
+     - 0 after detailed route
+     - 0 markers, LVS clean; every check but record passes
+     - 41,670 synthesized, 53,507 placed
+     - 799,508
+   * - :doc:`r29_metal`
+     - run r28's base
+     - defect-hold revision in metal alone, four attempts
+     - -0.586 (attempt 2)
+     - -18.73
+     - +0.033 fast
+     - 0
+     - not run; antenna, fanout and setup fail
+     - 12 spare flops and 93 spare gates used
+     - unchanged
+   * - :doc:`r30_release`
+     - fresh clone at 5415a30 (run r30)
+     - ``make signoff``, both revisions and the metal-only build with full sign-off
+     - +0.100
+     - 0
+     - +0.033 fast
+     - 0 after detailed route
+     - 0 markers, LVS clean; SIGNOFF PASS
+     - 41,670 synthesized, 53,507 placed
+     - 799,508
 
 The bench's mutant results are in :doc:`r04_mutants` and, for the RTL with
 the clear registered once per unit, in :doc:`r10_mutants`. The flow's
@@ -217,7 +247,8 @@ parasitic estimates are compared with extraction on the r09 database in
 :doc:`r12_rc_correlation`. ``runs/signoff.csv`` is written by
 ``signoff run signoff/rdc.toml --record`` and
 ``signoff run signoff/rdc_eco.toml --record``, as ``make signoff`` runs
-them (now run r27, release 1.1; before it run r17), and the sign-off's
-record check compares later runs with it. The clock tree of release 1.0 is
+them (now run r30, release 1.2; before it runs r27 and r17), and the
+sign-off's record check compares later runs with it. Run r30 also records
+``signoff run signoff/rdc_eco_metal.toml``. The clock tree of release 1.0 is
 traced in :doc:`r18_clock_trace`, and that of release 1.1 in
 :doc:`r27_release`.
