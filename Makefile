@@ -539,7 +539,7 @@ $(METAL_TARGETS): STAMPS := $(METAL_STAMPS)
 $(METAL_TARGETS): LOGS := $(METAL_BUILD)/logs
 
 $(METAL_STAMPS)/patch.sha: $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb FORCE
-	$(call stamp,flow/eco_metal.tcl flow/metal_patch.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc \
+	$(call stamp,flow/eco_metal.tcl flow/patch.tcl flow/metal_patch.tcl flow/routed.tcl $(SETUP) constraints/rdc.sdc \
 	  $(ECO_BUILD)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE)/reports/spares.rpt)
 
 $(METAL_BUILD)/final.odb: $(METAL_STAMPS)/patch.sha

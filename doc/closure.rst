@@ -252,7 +252,9 @@ the base (:doc:`../runs/r30_release`). What stays open:
   to 185 um away, since the groups nearest the table manager's save logic
   hold two flops each. A group with flops beside that logic would close it,
   and changes the base.
-- ``flow/metal_patch.tcl`` repeats much of ``flow/patch.tcl``.
+- ``flow/eco_metal.tcl`` repeats the opening steps of ``flow/eco_hold.tcl``,
+  and ``flow/metal_patch.tcl`` replaces 24 procedures of ``flow/patch.tcl``
+  that the all-layer ECO still uses in their former form.
 - The Liberty views carry no power data, so doc/integration.rst gives the
   measured power by mode and corner. The capture cycle of scan is not timed
   at speed.

@@ -29,6 +29,7 @@ set dbu [$block getDefUnits]
 set ::clock_tree_built 1
 read_constraints func
 source flow/routed.tcl
+source flow/patch.tcl
 source flow/metal_patch.tcl
 
 # Record the base cells

@@ -128,6 +128,36 @@ run:
      - SIGNOFF PASS
      - SIGNOFF OPEN
 
+The metal-only revision took its spares from these groups
+(``build/rdc_metal/reports/eco_patch.rpt``):
+
+.. code-block:: text
+
+   105 spare cells used, no cell added, removed, moved or resized
+     group  kind       cells
+     3      regs       6 inv_2, 3 nand2_1, 3 nor2_1, 6 mux2_1, 1 a21oi_1, 4 sdfrbpq_1
+     4      tables_a   2 inv_2, 1 o21ai_1
+     5      tables_b   1 o21ai_1, 1 inv_2
+     6      lms_a      1 o21ai_1, 2 inv_2, 3 nor2_1, 1 mux2_1, 1 xor2_1, 1 nand2_1, 1 a21oi_1
+     34     grid       2 inv_2, 3 nand2_1, 3 nor2_1, 1 o21ai_1, 1 mux2_1, 1 xor2_1, 1 a21oi_1, 2 sdfrbpq_1
+     35     grid       1 o21ai_1, 3 nand2_1, 2 inv_2, 1 xor2_1, 2 nor2_1, 1 mux2_1, 1 sdfrbpq_1
+     ...
+     47     grid       2 inv_2, 3 nand2_1, 1 o21ai_1, 1 mux2_1, 2 sdfrbpq_1
+     48     grid       2 inv_2, 1 o21ai_1, 1 mux2_1, 2 sdfrbpq_1
+
+The input stage groups (1 and 2) went unused. The ECO puts each hold
+counter by the table manager's readers that its output reaches, since that
+path binds, and not by the input stage whose registers feed it, so channel
+A's counter took grid flops 150 to 185 um from those readers and channel
+B's the register file's group. The worst patch nets:
+
+.. code-block:: text
+
+   Patch nets: half perimeter of the pins (um), worst setup and hold slack (ns) of both modes
+     eco_hold_net_0                                        182.9   -0.586    0.506
+     eco_hold_net_1                                         26.3   -0.329    0.474
+     eco_hold_net_2                                          5.8   -0.586    0.474
+
 On run r28's databases the ECO check failed both revisions until it
 stopped counting antenna diodes as clock loads, because the routed base has
 two on one leaf of ``clk``. In this run it passed both, and

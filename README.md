@@ -226,9 +226,10 @@ Open:
   `tb/pending`. Four attempts are recorded in runs/r29_metal.rst. A spare
   group with flops beside that logic would close the first, and changes the
   base. The delivered revision is therefore the all-layer ECO.
-- `flow/metal_patch.tcl` repeats much of `flow/patch.tcl`, because the
-  metal-only ECO changed procedures that the all-layer ECO still uses in
-  their former form.
+- `flow/eco_metal.tcl` repeats the opening steps of `flow/eco_hold.tcl`
+  (reading both netlists and matching their registers), and
+  `flow/metal_patch.tcl` replaces 24 procedures of `flow/patch.tcl` that
+  the all-layer ECO still uses in their former form.
 - The Liberty views carry no power data, and a capture cycle (`scan_en` low,
   `test_mode` high) is not timed at speed.
 - The cell count is 1.30 times the planned 32,000, with the area on plan
