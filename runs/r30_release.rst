@@ -180,3 +180,7 @@ Not checked
   this run's database by ``scripts/power_modes.tcl`` after the run, and the
   test ports' arcs read from its views by ``scripts/view_arcs.py``.
 - A capture cycle of scan is not timed at speed.
+- After the run, ``flow/metal_patch.tcl`` was cut to the 24 procedures that
+  replace those of ``flow/patch.tcl``. A rerun of ``make eco-metal`` on run
+  r28's base, which run r30 reproduced stage by stage, gave the same patch
+  report. No full ``make signoff`` has run at that commit.
