@@ -203,8 +203,10 @@ Done for release 1.2:
   spares with no setting of its own.
 - The Metal2 jogs behind run r25's M2.b marker came from off-grid pin
   access points. The router now takes one access point per pin in every
-  stage, no route of run r27's database or of release 1.2 left a jog, and
-  the hand-drawn patch and `flow/drc_patch.txt` are gone.
+  stage. A route of run r27's database with that setting had no jog, and
+  release 1.2 is DRC clean without the hand-drawn patch, so the patch and
+  `flow/drc_patch.txt` are gone. The jogs of release 1.2's own routes were
+  not counted.
 - The last stage buffers drivers of pins over the flow's slew target of
   0.8 ns that no larger size can clear, and release 1.2 has no such pin.
 - The route check extracts the slow corner at 1.12 times the capacitance
