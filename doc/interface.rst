@@ -114,10 +114,10 @@ A sample is taken at each rising edge of ``clk`` at which ``*_in_valid`` is
 high. There is no back-pressure in either direction, and the stream may have
 gaps of any length. A detected word is presented for exactly one cycle with
 ``*_out_valid``. The words of one segment (96 samples) come in six consecutive
-cycles. The bits of the samples in segment *k* leave after segment *k+1* has
-ended, at most 250 cycles after the last sample of segment *k+1* was taken.
-The block has no flush, so the front end keeps the stream running to move the
-last bits of a burst out.
+cycles, unless a channel disable cuts them short. The bits of the samples in
+segment *k* leave after segment *k+1* has ended, at most 250 cycles after the
+last sample of segment *k+1* was taken. The block has no flush, so the front
+end keeps the stream running to move the last bits of a burst out.
 
 Each output bit is the final decision of one sample, in sample order. Segments
 count from the first sample after a core reset or a channel re-enable, and the
@@ -185,12 +185,21 @@ The result register holds ``done`` and the read data when the pending request
 completes, or ``dropped`` when it meets a core reset or is a table access to a
 disabled channel. A request to an address that the map does not list
 completes with read data 0. A register access completes in at most 8
-``ring_clk`` cycles after its update. A table access completes in at most 16
-when the table manager is idle, and otherwise after the wait that the table
-under "Where requests meet" gives (at most 256 core cycles, or 46 ``ring_clk``
-cycles, during the fill). Updates 49 cycles apart, one full frame, therefore
-never overrun outside the fill. An update fewer cycles after the previous one
-than the access needs is refused with overrun.
+``ring_clk`` cycles after its update. A register access acts at the fourth
+rising edge of ``clk`` after the ``ring_clk`` edge of its update, or at the
+fifth when a synchronizer stage resolves late. A write takes effect at that
+edge, a read returns the value that the register holds just before it, and a
+table access is requested to the table manager from the cycle that follows it.
+A table access completes in at most 16 when the table manager is idle, and
+otherwise after the wait that the table under "Where requests meet" gives (at
+most 256 core cycles, or 46 ``ring_clk`` cycles, during the fill). Updates 49
+cycles apart, one full frame, therefore never overrun, except during the fill
+and while a table access waits for a save held by defects. Meanwhile every
+update is refused with overrun, a ring reset does not end the wait, and so a
+long defect during a save holds off every ring access to the block until the
+defect ends or the stream stops. An update that comes before the access has
+completed is refused with overrun. Within the bounds above, the cycle in which
+the access completes is free.
 
 Register map
 ~~~~~~~~~~~~
@@ -331,15 +340,21 @@ Where requests meet
      - ends at once as dropped, ``EVENTS[2]`` set
    * - index change while a swap is pending or running
      - collapses to the latest valid index below 30, ``EVENTS[1]`` set when
-       a swap was running
+       a swap was running, that is for a valid sample with an index below 30
+       that differs from the latest index and is in the input stage in
+       cycles y+1 to L+9 of :doc:`plan`, Swap and fill timing, from the first
+       drain cycle to the last load cycle but not in cycle y or L+10
    * - index 30 or 31
      - no swap, no adaptation, ``EVENTS[0]`` set, levels kept
+   * - ``EVENTS`` bit cleared by a write at the edge at which its event occurs
+     - the bit stays set
    * - updates of one pattern in consecutive cycles
      - each sees every earlier one; the result is the same as if they were
        applied one at a time
    * - channel disable during the fill, a swap or a table access
-     - the input is masked at once, and the channel clears and stops after
-       the fill, swap or access has ended
+     - the input is masked from the second ``clk`` edge after the write takes
+       effect, so the sample at the first edge after it is still taken, and
+       the channel clears and stops after the fill, swap or access has ended
    * - ring update while a request is pending
      - refused with overrun, the pending request goes on
    * - defect during a save
@@ -372,9 +387,9 @@ At power-up assert both resets together. Call R the first ``clk`` edge at
 which ``rst_n`` is sampled high. The reset synchronizer releases at edge R+1,
 and the first sample taken is the one presented for edge R+2. Samples
 presented earlier are ignored. The table fill then runs for
-256 cycles. ``ring_update`` is ignored until two ``ring_clk`` edges after
-``ring_rst_n`` rises, and while the ring node sees the core in reset an update
-is refused as dropped.
+256 cycles. At the first two ``ring_clk`` edges after ``ring_rst_n`` rises the
+frame stays 0 and does not shift, and an update is ignored. While the ring
+node sees the core in reset an update is refused as dropped.
 
 In ``shift`` mode (``scan_en`` and ``test_mode`` high, both clocks at 50 ns)
 the chains shift and no function is defined.

@@ -171,7 +171,8 @@ behind a clock gate.
      - level and count of the pattern read from the level bank
    * - c+16
      - level update, stage 2
-     - new level and count, with forwarding from stages 2 and 3
+     - new level and count, with forwarding from stages 2 and 3, and with
+       ``kmax`` as ``STEP`` holds it in this cycle
    * - c+17
      - level update, stage 3
      - written into the level bank (``rdc_level_bank``) at the end of the cycle
@@ -302,8 +303,8 @@ input stage holds a valid sample flagged defective, so a save pauses during a
 defect rather than losing words. When the stream stops or the channel masks
 its input, the flag no longer holds the save.
 
-The index that a swap loads is the latest valid index below 30 at the start of
-the load. Index changes that arrive during a swap collapse to the latest one:
+The index that a swap loads is the pending index in the last cycle before the
+load. Index changes that arrive during a swap collapse to the latest one:
 when the swap ends and the latest index differs from the set just loaded,
 another swap follows. Indices 30 and 31 select no set, leave the selected set
 and the pending index as they are, and set a sticky status bit. The first
@@ -352,19 +353,24 @@ first one taken. It is in the input stage in cycle 1.
        running, selected set and fill state
    * - table access
      - served only while idle, one at a time; a write takes 2 cycles and a
-       read 3 or 4, and neither changes the level bank
+       read 4, and neither changes the level bank
 
 Channel disable
 ~~~~~~~~~~~~~~~
 
-A channel is disabled in two steps. Its input valid is masked at once, and it
-waits until the table fill, a running swap and a running ring table access have
-ended. A pending swap does not start while the channel is disabling. The
-channel then clears every stage, the path metrics, the register exchange, the
-survivor rotation, the reorder buffers, the output valid and the pending
-index, and only then closes its clock gate. The level bank, the tables and the
-selected set are kept. After a core reset the channel clock runs until the
-fill has ended, whatever the enable bit says.
+A channel is disabled in two steps. Its input is masked from the second
+``clk`` edge after the write of ``CTRL`` takes effect, so the sample at the
+first edge after it is still taken, and it waits until the table fill, a
+running swap and a running ring table access have ended. A pending swap does
+not start while the channel is disabling. The channel then clears every stage,
+the path metrics, the register exchange, the survivor rotation, the reorder
+buffers, the output valid and the pending index, and only then closes its
+clock gate. The stages are cleared at the second ``clk`` edge after the table
+manager becomes idle with no access requested, and no earlier than the third
+edge after the write takes effect. Level updates not yet written into the level
+bank are then lost, and the words of a segment that is going out stop there.
+The level bank, the tables and the selected set are kept. After a core reset
+the channel clock runs until the fill has ended, whatever the enable bit says.
 
 The clear and the channel gate's enable are registered. The control state's
 next value sets a clear register for each unit (input stage, branch metrics,
@@ -378,8 +384,9 @@ would merge them back into one.
 
 When the channel is enabled again the gate opens and the clear is released
 one cycle later, so the channel starts as after a reset, with its adapted
-levels and its selected set. A table access to a disabled channel ends at once
-as dropped, with a status bit.
+levels and its selected set. The first sample taken is the one at the third
+``clk`` edge after the write takes effect. A table access to a disabled channel
+ends at once as dropped, with a status bit.
 
 Control and test
 ----------------

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 03a82e4..f1316aa 100644
+index 52fcb3d..fb7d245 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -128,6 +128,20 @@ cycle *c* updates the level of its tentative pattern, and that update is used
@@ -23,26 +23,7 @@ index 03a82e4..f1316aa 100644
  Ring
  ----
  
-@@ -183,11 +197,13 @@ Updates
- 
- The result register holds ``done`` and the read data when the pending request
- completes, or ``dropped`` when it meets a core reset or is a table access to a
--disabled channel. A request to an address that the map does not list
--completes with read data 0. A register access completes in at most 8
--``ring_clk`` cycles after its update. A table access completes in at most 16
--when the table manager is idle, and otherwise after the wait that the table
--under "Where requests meet" gives (at most 256 core cycles, or 46 ``ring_clk``
-+disabled channel. A request to an address that the map does not list completes
-+with read data 0. A register access completes in at most 8 ``ring_clk`` cycles
-+after its update. A write to ``CTRL`` takes effect at the fourth rising edge
-+of ``clk`` after the ``ring_clk`` edge of its update, or at the fifth when a
-+synchronizer stage resolves late. A table access completes in at most 16 when
-+the table manager is idle, and otherwise after the wait that the table under
-+"Where requests meet" gives (at most 256 core cycles, or 46 ``ring_clk``
- cycles, during the fill). Updates 49 cycles apart, one full frame, therefore
- never overrun outside the fill. An update fewer cycles after the previous one
- than the access needs is refused with overrun.
-@@ -240,9 +256,9 @@ ignore writes.
+@@ -249,9 +263,9 @@ ignore writes.
     * -
       -
       - 11:8
@@ -54,7 +35,7 @@ index 03a82e4..f1316aa 100644
     * - 0x002
       - ``STATUS``
       - 0, 1
-@@ -304,6 +320,10 @@ ignore writes.
+@@ -313,6 +327,10 @@ ignore writes.
       - fill
       - table word: ``addr[9]`` channel (0 A, 1 B), ``addr[8]`` table, ``addr[7:0]`` word
  
@@ -65,8 +46,8 @@ index 03a82e4..f1316aa 100644
  Page 0x100 is channel A's and page 0x200 channel B's. A table word holds
  ``{L10[q+1], c[q+1], L10[q], c[q]}`` for patterns ``q = 16*table + 2*(word mod
  8)`` and ``q+1`` of set ``word div 8``.
-@@ -342,9 +362,17 @@ Where requests meet
-        the fill, swap or access has ended
+@@ -357,9 +375,17 @@ Where requests meet
+        the channel clears and stops after the fill, swap or access has ended
     * - ring update while a request is pending
       - refused with overrun, the pending request goes on
 -   * - defect during a save
@@ -86,7 +67,7 @@ index 03a82e4..f1316aa 100644
  
  Resets
  ------
-@@ -358,15 +386,16 @@ Resets
+@@ -373,15 +399,16 @@ Resets
       - keeps
     * - ``rst_n``
       - 240 ns, six ``ring_clk`` periods, with both clocks running
@@ -108,7 +89,7 @@ index 03a82e4..f1316aa 100644
  At power-up assert both resets together. Call R the first ``clk`` edge at
  which ``rst_n`` is sampled high. The reset synchronizer releases at edge R+1,
 diff --git a/doc/plan.rst b/doc/plan.rst
-index e9c748d..409a682 100644
+index f09420d..cd04f91 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -10,6 +10,11 @@ ring node configures both channels from a slow daisy-chained register ring.
@@ -123,7 +104,7 @@ index e9c748d..409a682 100644
  This document is the specification of the function, the memories, the clocks
  and the floorplan. What is seen at the ports and registers is given in
  :doc:`interface`, and the review of this plan in :doc:`design_review`.
-@@ -189,15 +194,14 @@ Adapt bit
+@@ -190,15 +195,14 @@ Adapt bit
  A sample's adapt bit is formed in the input stage, in cycle c+1, and travels
  with it to the level update. It is set when all of these hold:
  
@@ -143,7 +124,7 @@ index e9c748d..409a682 100644
  
  Survivor memory and final decisions
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -297,10 +301,11 @@ time:
+@@ -298,10 +302,11 @@ time:
    #. End: the loaded set becomes the selected set.
  
  ``writeback_allowed`` is the one signal that paces the save and makes the
@@ -157,9 +138,9 @@ index e9c748d..409a682 100644
 +rather than losing words. When the stream stops or the channel masks its
 +input, no held sample is in the input stage and the save goes on.
  
- The index that a swap loads is the latest valid index below 30 at the start of
- the load. Index changes that arrive during a swap collapse to the latest one:
-@@ -816,27 +821,64 @@ logic would close it, and changes the base.
+ The index that a swap loads is the pending index in the last cycle before the
+ load. Index changes that arrive during a swap collapse to the latest one:
+@@ -876,27 +881,64 @@ that it passes one spare ``mux2`` before the flop.
  Defect-hold revision
  --------------------
  
