@@ -48,6 +48,11 @@ in every unit group, with the table manager's groups by the gates that read
 sequencers and the register file, at a cost against release 1.2 of 8 spare
 flops, 508 um2 of spare area and 0.05 mW of clock power.
 
+Later commits change documents only, among them the documentation hunks of
+`eco/defect_hold.patch`. They correct and complete the specification of the
+ring, the channel disable and the table manager, so that it states what the
+design of release 1.3 does, and that design stays as built.
+
 **Release 1.2** is commit 5415a30 (run r30,
 [runs/r30_release.rst](runs/r30_release.rst)), **release 1.1** is commit
 747d0b5 (run r27, [runs/r27_release.rst](runs/r27_release.rst)), and
